@@ -1,0 +1,429 @@
+..
+   ----------------------------------------------------------------------------
+   plan.rst : specification of the noc_router block
+   ----------------------------------------------------------------------------
+
+==========================================
+Calvert-RTR guaranteed-service router
+==========================================
+
+1 Design
+========
+
+``noc_router`` is the guaranteed-service network-on-chip router at the centre
+of the safety controller's interconnect. It is built in IHP SG13G2 and runs at
+133.33 MHz (7.5 ns). It is hardened as one flat level with top module
+``noc_router``. About 30,000 standard cells and 15 two-port SRAMs are planned.
+
+The router joins five credit-based flit links. A flit is 78 bits: 64 data
+bits, 8 SEC-DED check bits, a 4-bit connection ID and a 2-bit flit type. Flits
+are scheduled one at a time, so flits of different connections may interleave
+on an output, and the receiver separates them by connection ID. The flit type
+is carried and never interpreted.
+
+Traffic is of two classes. A guaranteed connection has its own queue, a token
+bucket that bounds its rate and burst, and a relative deadline; outputs serve
+guaranteed flits earliest deadline first. Best-effort connections of one input
+share one queue and are served round-robin only when no guaranteed flit is
+eligible at that output.
+
+Port indices are the same everywhere (route fields, register map, arrays).
+
+.. table:: Port indices
+
+   =====  ============  ===========================  =========  ===========
+   index  prefix        link partner                 pin edge   port budget
+   =====  ============  ===========================  =========  ===========
+   0      ``cpu_``      lockstep CPU pair            north      3.0 ns
+   1      ``dma_``      DMA and safety island        north      3.0 ns
+   2      ``sdram_``    SDRAM controller             south      3.75 ns
+   3      ``flash_``    flash controller             south      3.75 ns
+   4      ``bridge_``   peripheral bridge            south      3.75 ns
+   =====  ============  ===========================  =========  ===========
+
+The pins and registers are specified in the *Calvert-RTR interface
+specification*. This document gives the function, the pipeline, the
+floorplan and the budgets.
+
+2 Sizing
+========
+
+The sizing parameter ``NUM_CONN`` is the number of guaranteed connections per
+input, planned 8 and accepted from 6 to 12. Each input has 256 slots, one
+80-bit SRAM word each. The best-effort queue holds 64 slots and each
+guaranteed queue floor(192 / ``NUM_CONN``) slots.
+
+.. table:: Queue sizes by NUM_CONN
+
+   ==========  =====================  ==================
+   NUM_CONN    guaranteed queue size  slots used of 256
+   ==========  =====================  ==================
+   6           32                     256
+   8           24                     256
+   10          19                     254
+   12          16                     256
+   ==========  =====================  ==================
+
+``NUM_CONN`` is set at the first synthesis to the value that comes nearest
+30,000 cells. The count and the chosen value are recorded in the run table.
+
+3 Units
+=======
+
+Every SRAM, clock gate and synchroniser stands behind a wrapper module
+(``rtr_sram_2p``, ``rtr_clock_gate``, ``rtr_sync``, ``rtr_reset_sync``).
+
+.. table:: Units
+
+   =================  ====================  ======  ====================================================
+   unit               module                copies  function
+   =================  ====================  ======  ====================================================
+   input stage        ``rtr_input_stage``   5       link register, ECC check, connection lookup, status
+   queue manager      ``rtr_queue_manager`` 5       three SRAMs, queue pointers, full flags, credit return
+   regulators         ``rtr_regulator``     5       ``NUM_CONN`` token buckets, head slack, queue routes
+   allocator          ``rtr_allocator``     1       per-input offer selection, per-output grant
+   crossbar           ``rtr_crossbar``      1       5x5 selection, output registers, credit counters
+   configuration      ``rtr_config``        1       register port, clock crossing, register bus
+   =================  ====================  ======  ====================================================
+
+3.1 Input stage
+---------------
+
+The link register captures the rx pins in every cycle in which the router
+domain is out of reset. In the next cycle the ECC check computes the (72,64)
+syndrome of the flit and the connection table is read with the incoming
+connection ID. The flit is forwarded unchanged, apart from its connection ID,
+which the table's outgoing ID replaces. The check bits cover only the data, so
+the replacement leaves them valid. The ECC check never corrects data.
+
+The code is an extended Hamming code. Data bit *i* (0 to 63) takes the *i*-th
+position, counting from 1, among positions 1 to 71 that are not a power of two
+(so data bit 0 sits at position 3 and data bit 63 at position 71). Check bit
+*k* (0 to 6) is the XOR of the data bits whose position has bit *k* set.
+Check bit 7 is the XOR of all 64 data bits and check bits 0 to 6. The
+syndrome is the XOR of the received and recomputed check bits 0 to 6, and the
+overall parity is the XOR of all 72 received bits.
+
+.. table:: ECC outcome
+
+   ==========  ===============  ==========================================
+   syndrome    overall parity   outcome
+   ==========  ===============  ==========================================
+   zero        even             clean
+   any         odd              single error, counted
+   non-zero    even             double error, counted
+   ==========  ===============  ==========================================
+
+A flit is dropped when its table entry is invalid. A dropped flit sets the
+input's sticky drop flag and advances its saturating drop counter, and its
+slot is released, so its credit returns (section 4.2).
+
+3.2 Queue manager
+-----------------
+
+Each input owns two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and one
+``RM_IHPSG13_2P_256x16_c2_bm_bist`` macro, which together give 80 bits a
+slot. The 78-bit flit fills bits 77 to 0 and bits 79 and 78 are written as
+zero. Port A writes and port B reads. A slot is read only while it holds a
+flit and written only while it is free, so a write and a read never meet on
+one address.
+
+Guaranteed queue *q* holds slots *q* x S to *q* x S + S - 1, with S the queue
+size of section 2. The best-effort queue holds slots 192 to 255. Each queue
+is a ring with a head pointer, a tail pointer and an occupancy count, and
+keeps a registered full flag and a registered non-empty flag. The best-effort
+queue keeps each flit's output port, looked up at arrival, in a 64-entry array
+of 3-bit fields beside its pointers, so that its head's output is known
+without a read.
+
+A flit is written in the cycle after its lookup. If its queue is full the
+flit is dropped as in section 3.1. This happens only when the upstream sender
+breaks the credit rule, because a credited flit always finds a free slot.
+
+The SRAM is read speculatively: in the cycle in which an input's offer is
+presented to the allocator, the offered head's slot is read. The read data is
+registered in the following cycle by flops beside the macro pins, with no
+logic between pins and flops, and is marked valid when the offer was granted.
+
+3.3 Regulators
+--------------
+
+Each guaranteed queue has a token bucket and four programmed registers: rate,
+burst, relative deadline and output port.
+
+The token count is held in 8.16 fixed point (24 bits). In every cycle the
+count becomes
+
+    tokens' = min(tokens + rate - debit, burst)
+
+where the rate is a fraction of a flit a cycle in steps of 1/65536, from 0 to
+1.0, the burst is 1 to 255 flits, and debit is 1.0 in a cycle in which the
+queue's head is granted, else 0. The sum is formed before the minimum, so a
+burst of 1 still allows the full rate. A debit that would take the count below
+zero leaves zero. After a reset the count is zero. A change of rate or burst
+applies from the cycle after the register write; a count above a lowered burst
+falls to it on the next update.
+
+A guaranteed head is eligible while its queue is non-empty, its count holds at
+least one whole token (tokens >= 1.0), and its output has a credit available
+(section 3.5). A flit without tokens waits even when its output is idle.
+
+Each guaranteed head carries its slack to the deadline, a 17-bit signed count.
+A flit's arrival time, for the regulator, is the cycle in which it becomes the
+head of its queue, which is its arrival at the router when the queue was
+empty. The slack is loaded with the programmed relative deadline (16 bits, in
+cycles) when the head appears, falls by one each cycle, and saturates at its
+most negative value, so a head that waits long for tokens never wraps. When a
+queue with two or more flits is granted, its next head is known at once and
+its slack is loaded with the relative deadline.
+
+3.4 Allocator
+-------------
+
+Each input offers at most one head a cycle, held in its offer register:
+its eligible guaranteed head with the least slack (ties to the lower queue
+index), else its best-effort head if that head's output has a credit
+available. Each output grants, among the offers to it, the guaranteed one with
+the least slack (ties to the lower input index). It serves best-effort offers
+round-robin, starting after the input last served, only when no guaranteed
+offer to it is present. An output grants only while its credit counter is
+above zero.
+
+The grant, the token debit and the withdrawal of the granted head complete in
+one cycle, so no head is offered again on a spent token. To keep this loop in
+one cycle, each input computes in the offer cycle both its next offer if
+granted and its next offer if not, and the grant selects one of the two. The
+two differ only in the offered queue, whose next head (slack equal to the
+relative deadline, eligible if the queue held two or more flits and the debited
+count still holds a token) replaces the granted one.
+
+3.5 Crossbar and credit counters
+--------------------------------
+
+Each output has a credit counter of 9 bits, which resets to zero, counts the
+receiver's credit pulses and falls by one on each grant. The tx credit pin is
+registered beside the pins before it reaches the counter. A pulse and a grant
+in one cycle leave the count unchanged.
+
+The crossbar sends every input two registered bits per output: *available*
+(count after this cycle's updates above zero) and *several* (count above one).
+In the offer cycle, an input treats an output as having a credit available if
+*several* is set, or if *available* is set and no offer register presently
+targets that output. An output that is being offered to will grant in this
+cycle and spend one credit, so this rule never lets an input offer a head
+whose output has no credit left in the grant cycle. A stalled receiver
+therefore holds up only the heads bound for it, and an output whose receiver
+returns credits slowly costs the other connections of an input no offer slot.
+
+The granted flit's read data reaches the crossbar two cycles after the grant.
+Each output selects the input that holds its flit, and its output register,
+placed beside its own tx pins, drives the pins in the next cycle.
+
+3.6 Configuration
+-----------------
+
+The register port runs on ``cfg_clk``. An access crosses to ``clk`` by a
+four-phase request and acknowledge handshake with two-flop synchronisers; the
+address, write data and direction cross as held, qualified words. On the
+``clk`` side the access is placed on one registered register bus, which every
+unit decodes. Each unit answers a fixed number of cycles later with a hit
+flag, an error flag and read data, and the configuration block returns the
+answer to ``cfg_clk`` as held, qualified words. Every crossing path is local
+to the configuration block at the west end.
+
+4 Pipeline, credits and latency
+===============================
+
+4.1 Flit pipeline
+-----------------
+
+The latency of a flit on an idle, eligible connection, from the cycle its
+valid is on the rx pins to the cycle its valid is on the tx pins, is 7
+cycles.
+
+.. table:: Flit pipeline
+
+   =====  =====================================================================
+   cycle  stage
+   =====  =====================================================================
+   0      flit on the rx pins, captured by the link register
+   1      ECC syndrome and connection lookup, into the lookup register
+   2      SRAM write, queue update; the head is visible from the next cycle
+   3      regulator eligibility and per-input offer selection into the offer register
+   4      output grant, token debit, withdrawal, SRAM read address of the offered head
+   5      SRAM access; read data registered beside the macro
+   6      crossbar transfer along the strip, selection into the output register
+   7      output register, beside its own tx pins, drives them
+   =====  =====================================================================
+
+One cycle of the bound of 8 remains for a crossbar pipeline register, if the
+floorplan needs one.
+
+4.2 Credit return
+-----------------
+
+An input's 256 slots are split into queues, so one credit can't promise a slot
+in any particular queue. The queue manager keeps the reservation *R*: credits
+returned to the upstream sender, less flits that have since been written or
+dropped. *R* counts both the credits that the sender holds and the flits in
+the link and lookup registers. The router returns a credit (one pulse on
+``rx_credit``, at most one a cycle) only while *R* stays at or below the
+smallest free space among the input's queues, counting the return. So a
+credited flit never finds its queue full, and a full queue throttles its own
+link. With empty queues the window is the guaranteed queue size (24 at
+``NUM_CONN`` = 8), which exceeds the credit round trip, so the link carries
+one flit a cycle.
+
+After the router's synchronised reset ends, the router starts returning
+credits four cycles later. Each output's credit counter starts at zero and
+counts the receiver's pulses from the end of the router's synchronised reset.
+The integration notes require each partner to start returning credits four
+cycles after its own reset ends, so that a partner whose reset is released a
+cycle earlier or later loses no pulse.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ===========  ===========  =============  ===============================================
+   clock        func         shift          registers
+   ===========  ===========  =============  ===============================================
+   ``clk``      7.5 ns       40 ns          all flit logic and every configuration register
+   ``cfg_clk``  20 ns        40 ns          register-port request and response registers
+   ===========  ===========  =============  ===============================================
+
+``clk`` and ``cfg_clk`` are asynchronous.
+
+5.2 Resets
+----------
+
+Each domain has its own reset synchroniser (``rtr_reset_sync``, asynchronous
+assertion, release after two clock edges). In ``scan_mode`` the synchronised
+resets are bypassed by ``rst_n`` and ``cfg_rst_n``.
+
+A router reset (``rst_n``) alone clears every queue, credit counter, token
+count, status counter and configuration register. No flit port accepts a flit
+and no credit is returned while the router domain is in reset. The register
+port holds ``cfg_ack`` low and answers no request until the router domain is
+out of reset. A request that is pending during a router reset, or made in
+the first cycle after it, is served once the router domain is out of reset.
+``cfg_ack`` and ``cfg_rdata`` are registers of ``cfg_clk`` reset only by
+``cfg_rst_n``; the router reset reaches them as a synchronised level, so
+``cfg_ack`` falls at a ``cfg_clk`` edge and ``cfg_rdata`` stays whole while
+``cfg_ack`` is high. An access cut by a router reset is not acknowledged.
+
+A register-port reset (``cfg_rst_n``) alone aborts the access in progress
+without writing any configuration register that the access had not already
+written, clears ``cfg_ack``, ``cfg_rdata`` and ``cfg_error``, and leaves flit
+traffic running. After it ends, the port serves the next request once the
+``clk`` side has seen the aborted request withdrawn.
+
+.. table:: Minimum reset lengths
+
+   ==============  =====================  ============================================
+   reset           minimum low time       reason
+   ==============  =====================  ============================================
+   ``rst_n``       4 ``cfg_clk`` periods  the router reset must reach the ``cfg_clk``
+                   (80 ns)                side's two-flop synchroniser and clear it
+   ``cfg_rst_n``   4 ``cfg_clk`` periods  the withdrawn request must cross to ``clk``
+                   (80 ns)                through its synchroniser
+   ==============  =====================  ============================================
+
+Both resets may be asserted at any time, together or apart.
+
+5.3 Modes
+---------
+
+Two modes are signed off. In ``func``, ``scan_mode`` and ``scan_en`` are 0.
+In ``shift`` both are 1, and both clocks run at 25 MHz (40 ns). In
+``scan_mode`` clock gates are forced on through their test enable. Scan
+chains are kept within one clock domain: chains 0 to 6 on ``clk`` and chain 7
+on ``cfg_clk``, balanced at stitching. No chain ends on a synchroniser's first
+stage. Until stitching, the RTL ties ``scan_out`` low.
+
+Clock gating (``rtr_clock_gate``) is applied to the queue registers and to the
+regulators' programmed registers, each gate enabled by its write.
+
+6 Memories and clocking of the SRAMs
+====================================
+
+The BIST inputs are tied inactive, the bit masks tied to write every bit, and
+``A_DLY`` and ``B_DLY`` tied to 1. The SRAM clock pins are hung on an earlier
+tap of the clock tree than their registers. That one skew serves both the
+5.25 ns read path and the hold requirement of the SRAM inputs (up to 1.04 ns
+on ``A_DIN`` and 0.97 ns on the address at the slow corner). The advance is
+set from the first clock tree, at about 0.9 ns at the slow corner, and
+checked against the write setup (``A_WEN`` up to 0.85 ns).
+
+7 Floorplan and power
+=====================
+
+The outline is a 3.5:1 rectangle at 46% starting utilisation (macros and
+cells over the core), derived from the first synthesis and frozen at RTL
+freeze. The macros are arranged by the data flow. The CPU and DMA SRAMs stand
+along the north edge, CPU to the west, with their pins facing south. The
+flash and SDRAM SRAMs stand along the south edge, flash to the west, mirrored
+so that their pins face north. The bridge SRAMs stand upright at the east end
+of the central band, pins facing west. Each long edge keeps at least 225 um
+free of macros for the pin channels; where the outline leaves less, the
+256x16 macros stand upright in the band. The central band holds the logic,
+with the allocator and crossbar at its middle. Each port's link and output
+registers lie beside its own pins. The configuration block lies at the west
+end beside its pins. The clock enters on the west edge and runs as a trunk
+along the band to its middle, where a balanced tree starts.
+
+The grid uses Metal5 and TopMetal1. TopMetal1 straps run north to south over
+the block and are its supply pins. Metal5 straps cross the SRAMs to reach
+their Metal4 supply pins. The central band keeps Metal5 free for signals,
+apart from via stacks. Static IR drop is held to 3% a rail.
+
+8 Budgets
+=========
+
+The grant loop's budget at the slow corner is given below.
+
+.. table:: Grant loop budget
+
+   ==========================================  =====
+   item                                        ns
+   ==========================================  =====
+   period                                      7.50
+   setup uncertainty                           0.23
+   OCV (5% of the path)                        0.35
+   clock-to-output and setup of the flops      0.60
+   offer wire to the allocator, 1.9 mm         0.70
+   output EDF compare, credit check, grant     1.80
+   grant wire back, 1.9 mm                     0.70
+   next-offer selection, token debit enable    1.20
+   margin                                      1.92
+   ==========================================  =====
+
+The SRAM read path uses 5.25 ns of clock-to-output, plus derate, setup and
+uncertainty, about 6.0 ns, against 7.5 ns and the SRAM clock advance.
+
+9 Late changes
+==============
+
+Two ECOs follow the routed base. Backlog promotion makes a guaranteed head
+whose queue is full eligible without tokens. The best-effort credit reserve
+lets an output send best-effort flits only while its credit count is above a
+programmed 3-bit value (reset value 2). The base keeps the registered full
+flags, the debit that stops at zero, spare cells in the allocator, regulators,
+crossbar and configuration block, and the reserved register address of the
+credit-reserve field, which reads zero in the base.
+
+10 Known limitations
+====================
+
+These cases are open and are listed in the design review table.
+
+- A full best-effort queue closes its input's credit window, so guaranteed
+  connections of that input wait while it stays full. Separate credit classes
+  need a change of the link protocol.
+- A head's slack counts from the cycle it becomes head, not from its arrival
+  at the router. A burst of flits in one guaranteed queue therefore can finish
+  later than its arrival plus the relative deadline.
