@@ -314,7 +314,13 @@ the first cycle after it, is served once the router domain is out of reset.
 ``cfg_ack`` and ``cfg_rdata`` are registers of ``cfg_clk`` reset only by
 ``cfg_rst_n``; the router reset reaches them as a synchronised level, so
 ``cfg_ack`` falls at a ``cfg_clk`` edge and ``cfg_rdata`` stays whole while
-``cfg_ack`` is high. An access cut by a router reset is not acknowledged.
+``cfg_ack`` is high. An access cut by a router reset is not acknowledged. An
+access whose acknowledge had already entered the ``cfg_clk`` side's
+synchroniser when the router reset was asserted may still be acknowledged, at
+most two ``cfg_clk`` edges into the reset. It had completed on the ``clk``
+side, and its response words on that side have no reset, so the data is
+whole. From the third ``cfg_clk`` edge of a router reset until the reset has
+ended, ``cfg_ack`` stays low.
 
 A register-port reset (``cfg_rst_n``) alone aborts the access in progress
 without writing any configuration register that the access had not already

@@ -1,0 +1,83 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst : review findings and the tests that cover them
+   ----------------------------------------------------------------------------
+
+==========================================
+Calvert-RTR design review table
+==========================================
+
+1 First review of the plan
+==========================
+
+The plan was reviewed before any design work on the requirements and the
+plan alone. Each finding below is in the design, and each names the bench
+run or run record that covers it. Bench runs are named by their plusargs
+(``test=NAME``).
+
+.. table:: Findings of the first review
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix                                         covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   R1    A head for an output without credits is    high      Registered credit-available bit per output  bench ``r_tests`` (stalled flash
+         offered every cycle and blocks an idle               to every input; a head is eligible only     output with a CPU backlog, idle
+         connection of the same input. A route of             while its output has credit. Route writes   CPU-to-SDRAM flit within 8 cycles;
+         5 to 7 blocks the input for good.                    above 4 are refused with ``cfg_error``.     route 7 refused)
+   R2    256 credits returned against a 24-slot     high      Credits returned only while the credits     bench ``r_tests`` (48-flit block at
+         queue, so credited flits are dropped.                held upstream and in flight stay within     rate 1/8, burst 8, no drop, upstream
+                                                              the smallest free space of the input.       credits within the free space);
+                                                                                                          ``workload`` for full rate
+   R3    Two connections with one ID meet on one    medium    Each table entry holds an outgoing ID,      bench ``r_tests`` (two ID-5
+         output and can't be separated.                       written into the flit before the SRAM.      connections to SDRAM reassembled)
+   R4    Output registers at the middle of the      medium    Each port's link and output registers lie   placement and sign-off timing of
+         band leave about 0.9 ns of wire on the               beside its own pins.                        every ``*_tx_*`` and ``*_rx_*``
+         3.75 ns output budget.                                                                           port, port skew (run records)
+   R5    A 0.5 ns SRAM clock advance leaves the     medium    The advance is set from the first clock     hold on every SRAM input pin at
+         SRAM input hold 0.27 ns short.                       tree at about 0.9 ns at the slow corner.    slow and fast (clock tree record)
+   R6    The long edge leaves 201 um for pin        medium    Outline from the synthesized area, at       floorplan check (free edge length),
+         channels against 225 um needed.                     least 225 um of free edge, else the 256x16  global route overflow at placement
+                                                              macros stand upright in the band.
+   R7    Backlog promotion costs about 200 cells    medium    Registered full flags and a debit that      trial patch cell count (synthesis
+         at 40 queues.                                        stops at zero are in the base.              run record); bench ``r_tests``
+                                                                                                          (full queue, 0.40 tokens)
+   R8    A partner released a cycle earlier loses   medium    Each side returns credits from four cycles  bench ``r_tests`` (partner release
+         its first credit pulse.                              after its own reset release.                offset -2 to +2 cycles)
+   R9    ``cfg_ack`` rises during a router reset    medium    Revised by row S4: the response words on    bench ``r_tests`` (router reset over
+         with data from cleared registers.                    the ``clk`` side have no reset, and         every phase of a read and a write)
+                                                              ``cfg_ack`` falls on a ``cfg_clk`` edge.
+   R10   A burst of 1 halves the rate.              low       The sum is formed before the minimum with   bench ``r_tests`` (rate 1.0 and 0.5
+                                                              the burst.                                  at burst 1)
+   ====  =========================================  ========  ==========================================  ==================================
+
+2 Second review of the plan
+===========================
+
+A second review worked five further cases through the plan. Two of them are
+limits of the link protocol and of the slot budget and stay open in the base
+design.
+
+.. table:: Findings of the second review
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix or reason for none                      covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   S1    A full best-effort queue closes its        high      Open. One credit wire can't promise a slot  bench ``review`` (measures the
+         input's credit window, so guaranteed                 of a class. Separate classes need a link    blocking time and prints it)
+         connections of that input wait behind                protocol change with the partners.
+         a busy output.
+   S2    Slack counts from becoming head, so a      medium    Open. Storing each flit's arrival needs     bench ``review`` (measures the
+         burst of flits in one queue leaves far               bits that the 80-bit word lacks (two        departure of an eight-flit burst)
+         later than arrival plus deadline.                    spare bits).
+   S3    A receiver that returns one credit every   medium    A second registered bit per output (more    bench ``review`` (slow receiver,
+         three cycles takes offer slots from                  than one credit). An input treats an        other connection keeps rate 0.6)
+         other connections of the same input.                 output with one credit as busy while an
+                                                              offer register targets it.
+   S4    A router reset clears ``cfg_ack`` and      medium    ``cfg_ack``, ``cfg_rdata`` and              bench ``review`` and ``resets``
+         ``cfg_rdata`` asynchronously while the               ``cfg_error`` are reset only by the
+         user samples them.                                   register-port reset. The router reset
+                                                              reaches them as a synchronised level.
+   S5    A route change with flits queued sends     high      A route write is refused while the queue    bench ``review`` and ``regs``
+         them to the wrong receiver with a                    or its input pipeline holds a flit. Each
+         foreign ID.                                          queue's empty state is readable.
+   ====  =========================================  ========  ==========================================  ==================================

@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# noc_router.toml : sign-off configuration of the base design
+# ----------------------------------------------------------------------------
+
+include = "signoff/noc_router.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/noc_router/synth/1_synth.v"
+def   = "build/noc_router/flow/6_final.def"
+gds   = "build/noc_router/flow/6_final.gds"
+
+# Kit memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
