@@ -133,7 +133,7 @@ module rtr_input_stage
 
   assign port_match = bus.valid & (bus.addr[11:9] == PORT_BITS'(PORT_INDEX));
   assign offset     = bus.addr[8:0];
-  assign table_hit  = port_match & (offset[8:4] == 5'd0);
+  assign table_hit  = port_match & (offset[8:4] == OFS_CONN[8:4]);
   assign drops_hit  = port_match & (offset == OFS_DROPS);
   assign single_hit = port_match & (offset == OFS_SINGLE);
   assign double_hit = port_match & (offset == OFS_DOUBLE);
