@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# flow.mk : layout stages from netlist to placement
+# ----------------------------------------------------------------------------
+
+FLOW_OUT  := $(BUILD)/flow
+STAMPS    := $(FLOW_OUT)/stamps
+LOGS      := $(FLOW_OUT)/logs
+NETLIST   ?= $(BUILD)/synth/1_synth.v
+SDC_FUNC  ?= constraints/func.sdc
+OPENROAD  ?= openroad
+
+FLOW_ENV  := BUILD=$(BUILD) FLOW_OUT=$(FLOW_OUT) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their time. Each
+# stamp holds the checksums of its inputs and is rewritten only when they differ.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(STAMPS)/floorplan.sha: STAMP_INPUTS = flow/settings.tcl flow/floorplan.tcl $(NETLIST) $(SDC_FUNC)
+$(STAMPS)/floorplan.sha: $(NETLIST)
+$(STAMPS)/macros.sha:    STAMP_INPUTS = flow/settings.tcl flow/macros.tcl
+$(STAMPS)/pins.sha:      STAMP_INPUTS = flow/settings.tcl flow/pins.tcl
+$(STAMPS)/scan.sha:      STAMP_INPUTS = flow/settings.tcl flow/scan.tcl
+$(STAMPS)/pdn.sha:       STAMP_INPUTS = flow/settings.tcl flow/pdn.tcl
+$(STAMPS)/place.sha:     STAMP_INPUTS = flow/settings.tcl flow/place.tcl $(SDC_FUNC)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# run_stage SCRIPT, LOG
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "layout: $(1)"
+	@$(FLOW_ENV) $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(LOGS)/$(2).log 2>&1 \
+	  || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
+endef
+
+$(FLOW_OUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(FLOW_OUT)/2_2_macros.odb: $(FLOW_OUT)/2_1_floorplan.odb $(STAMPS)/macros.sha
+	$(call run_stage,flow/macros.tcl,2_2_macros)
+
+$(FLOW_OUT)/2_3_pins.odb: $(FLOW_OUT)/2_2_macros.odb $(STAMPS)/pins.sha
+	$(call run_stage,flow/pins.tcl,2_3_pins)
+
+$(FLOW_OUT)/2_4_scan.odb: $(FLOW_OUT)/2_3_pins.odb $(STAMPS)/scan.sha
+	$(call run_stage,flow/scan.tcl,2_4_scan)
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_4_scan.odb $(STAMPS)/pdn.sha
+	$(call run_stage,flow/pdn.tcl,2_5_pdn)
+
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/2_floorplan.odb $(STAMPS)/place.sha
+	$(call run_stage,flow/place.tcl,3_place)
+
+$(FLOW_OUT)/3_place.def: $(FLOW_OUT)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Picture and floorplan check
+# ----------------------------------------------------------------------------
+
+$(FLOW_OUT)/layout.png: $(FLOW_OUT)/3_place.def scripts/picture.tcl
+	@$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/picture.log; exit 1; }
+	@test -s $@
+
+.PHONY: floorplan place picture check-floorplan FORCE
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+place: $(FLOW_OUT)/3_place.odb
+picture: $(FLOW_OUT)/layout.png
+
+check-floorplan: $(FLOW_OUT)/3_place.def
+	@$(FLOW_ENV) FLOORPLAN_DEF=$(FLOW_OUT)/2_1_floorplan.def PLACED_DEF=$(FLOW_OUT)/3_place.def \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+FORCE:

@@ -1,0 +1,214 @@
+# ----------------------------------------------------------------------------
+# macros.tcl : SRAM rows, bridge column, halos and blockages
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $stage_dir/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs by port
+# ----------------------------------------------------------------------------
+
+foreach port $port_names {
+  set wide($port)   {}
+  set narrow($port) {}
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $srams $master] < 0} {
+    continue
+  }
+  if {![regexp {^g_port\\?\[(\d)\\?\]\.u_queue\.} [$inst getName] -> index]} {
+    error "SRAM [$inst getName] is outside every port's queue manager"
+  }
+  set port [lindex $port_names $index]
+  if {[string match *256x32* $master]} {
+    lappend wide($port) $inst
+  } else {
+    lappend narrow($port) $inst
+  }
+}
+foreach port $port_names {
+  if {[llength $wide($port)] != 2 || [llength $narrow($port)] != 1} {
+    error "port $port has [llength $wide($port)] + [llength $narrow($port)] SRAMs, expected 2 + 1"
+  }
+  set wide($port) [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $wide($port)]
+}
+
+set master_wide   [[lindex $wide(cpu) 0] getMaster]
+set master_narrow [[lindex $narrow(cpu) 0] getMaster]
+set wide_length   [um [$master_wide getWidth]]
+set narrow_length [um [$master_narrow getWidth]]
+set depth         [um [$master_wide getHeight]]
+
+# ----------------------------------------------------------------------------
+# Core and row arithmetic
+# ----------------------------------------------------------------------------
+
+set core          [$block getCoreArea]
+set core_x0       [um [$core xMin]]
+set core_y0       [um [$core yMin]]
+set core_width    [expr {[um [$core xMax]] - $core_x0}]
+set core_height   [expr {[um [$core yMax]] - $core_y0}]
+set row_height    3.78
+set site_width    0.48
+
+# One long edge holds two ports of three macros each. If that leaves less
+# than the pin channels need, the 256x16 macros stand upright in the band.
+set row_full      [expr {2 * (2 * $wide_length + $narrow_length + 2 * $macro_gap)}]
+set free_full     [expr {$core_width - $row_full}]
+set upright       [expr {$free_full < $channel_min}]
+if {$upright} {
+  set row_length  [expr {2 * (2 * $wide_length + $depth + 2 * $macro_gap)}]
+} else {
+  set row_length  $row_full
+}
+set free_edge     [expr {$core_width - $row_length}]
+set bridge_zone   [expr {$free_edge / 3.0}]
+
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# Places one macro by the lower left corner of its turned outline, in
+# microns from the core origin, on the site and row grid.
+proc place_sram {inst x y orient} {
+  set x [expr {$::core_x0 + [snap $x $::site_width]}]
+  set y [expr {$::core_y0 + [snap $y $::row_height]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {abs([um [$box xMin]] - $x) > 0.001 || abs([um [$box yMin]] - $y) > 0.001} {
+    error "[$inst getName] landed at [um [$box xMin]] [um [$box yMin]], not $x $y"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# North edge: CPU west, DMA east, pins facing south
+# ----------------------------------------------------------------------------
+
+set y_north [expr {$core_height - $depth}]
+set y_north_upright [expr {$core_height - $narrow_length}]
+set x [expr {0.0}]
+foreach inst $wide(cpu) {
+  place_sram $inst $x $y_north R0
+  set x [expr {$x + $wide_length + $macro_gap}]
+}
+if {$upright} {
+  place_sram $narrow(cpu) $x $y_north_upright R90
+  set north_channel_x0 [expr {$x + $depth}]
+} else {
+  place_sram $narrow(cpu) $x $y_north R0
+  set north_channel_x0 [expr {$x + $narrow_length}]
+}
+
+set x $core_width
+foreach inst [lreverse $wide(dma)] {
+  set x [expr {$x - $wide_length}]
+  place_sram $inst $x $y_north R0
+  set x [expr {$x - $macro_gap}]
+}
+if {$upright} {
+  set north_channel_x1 [expr {$x - $depth}]
+  place_sram $narrow(dma) $north_channel_x1 $y_north_upright R270
+} else {
+  set north_channel_x1 [expr {$x - $narrow_length}]
+  place_sram $narrow(dma) $north_channel_x1 $y_north R0
+}
+
+# ----------------------------------------------------------------------------
+# South edge: flash west, SDRAM east, pins facing north
+# ----------------------------------------------------------------------------
+
+set x [expr {0.0}]
+foreach inst $wide(flash) {
+  place_sram $inst $x 0.0 MX
+  set x [expr {$x + $wide_length + $macro_gap}]
+}
+if {$upright} {
+  place_sram $narrow(flash) $x 0.0 R90
+  set south_channel_x0 [expr {$x + $depth}]
+} else {
+  place_sram $narrow(flash) $x 0.0 MX
+  set south_channel_x0 [expr {$x + $narrow_length}]
+}
+
+# The bridge pins take the east end of the south edge.
+set x [expr {$core_width - $bridge_zone}]
+foreach inst [lreverse $wide(sdram)] {
+  set x [expr {$x - $wide_length}]
+  place_sram $inst $x 0.0 MX
+  set x [expr {$x - $macro_gap}]
+}
+if {$upright} {
+  set south_channel_x1 [expr {$x - $depth}]
+  place_sram $narrow(sdram) $south_channel_x1 0.0 R270
+} else {
+  set south_channel_x1 [expr {$x - $narrow_length}]
+  place_sram $narrow(sdram) $south_channel_x1 0.0 MX
+}
+
+# ----------------------------------------------------------------------------
+# Bridge: upright column at the east end of the band, pins facing west
+# ----------------------------------------------------------------------------
+
+set column_top [expr {$core_height - $depth - $macro_halo}]
+if {$column_top - $wide_length < $depth + 2 * $macro_halo} {
+  error "the band is [expr {$core_height - 2 * $depth}] um tall, too short for the bridge column"
+}
+set x $core_width
+foreach inst [concat [lreverse $wide(bridge)] $narrow(bridge)] {
+  set x [expr {$x - $depth}]
+  set height [um [[$inst getMaster] getWidth]]
+  place_sram $inst $x [expr {$column_top - $height}] R270
+  set x [expr {$x - $macro_gap}]
+}
+
+# ----------------------------------------------------------------------------
+# Halos and blockages
+# ----------------------------------------------------------------------------
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Logic in the channel mouths would take the tracks that the port pins need,
+# so cells there are held to half density.
+set bridge_zone_x0 [expr {$core_width - $bridge_zone}]
+foreach {x0 y0 x1 y1} [list \
+    $north_channel_x0 [expr {$core_height - $depth}] $north_channel_x1 $core_height \
+    $south_channel_x0 0.0 $south_channel_x1 $depth \
+    $bridge_zone_x0 0.0 $core_width $depth] {
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round(($core_x0 + $x0) * $dbu)}] [expr {round(($core_y0 + $y0) * $dbu)}] \
+    [expr {round(($core_x0 + $x1) * $dbu)}] [expr {round(($core_y0 + $y1) * $dbu)}]]
+  $blockage setMaxDensity 50.0
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+set report [open $report_dir/macros.rpt w]
+puts $report [format "%-26s %s" "256x16 upright" [expr {$upright ? "yes" : "no"}]]
+puts $report [format "%-26s %10.2f um" "free edge, full rows" $free_full]
+puts $report [format "%-26s %10.2f um" "free edge, as placed" $free_edge]
+puts $report [format "%-26s %10.2f um" "north channel" [expr {$north_channel_x1 - $north_channel_x0}]]
+puts $report [format "%-26s %10.2f um" "south channel" [expr {$south_channel_x1 - $south_channel_x0}]]
+puts $report [format "%-26s %10.2f um" "bridge pin zone" $bridge_zone]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $report [format "%-44s %-5s %9.2f %9.2f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+  }
+}
+close $report
+puts [exec cat $report_dir/macros.rpt]
+
+save_stage 2_2_macros

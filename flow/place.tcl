@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# place.tcl : timing-driven placement, repair and legalisation
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage 2_floorplan
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+  -clock $clock_layer_min-$clock_layer_max
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+source $flow_dir/scan_stitch.tcl
+
+# Ports and ties
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_tie_fanout -separation $tie_separation [join $tie_low /]
+repair_tie_fanout -separation $tie_separation [join $tie_high /]
+
+# Electrical repair
+# The repair passes over nets held constant by case analysis, yet scan_en
+# reaches every flop and scan_mode every clock gate. Their case analysis is
+# lifted for this step so that both get a buffer tree.
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -max_wire_length $max_wire_length
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+
+# Legalisation
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 3_place
+write_def $stage_dir/3_place.def
+
+# ----------------------------------------------------------------------------
+# Timing, slow corner, ideal clocks
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report [open $report_dir/place_timing.rpt w]
+puts $report [format "%-18s %9s ns" "setup WNS" [sta::format_time [sta::worst_slack_cmd max] 3]]
+puts $report [format "%-18s %9s ns" "setup TNS" [sta::format_time [sta::total_negative_slack_cmd max] 3]]
+close $report
+report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report_dir/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+report_design_area >> $report_dir/place_timing.rpt
+puts [exec cat $report_dir/place_timing.rpt]
+
+# ----------------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------------
+
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $report_dir/place_congestion.rpt -verbose

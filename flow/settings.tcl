@@ -1,0 +1,173 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : kit paths and layout settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_dir    [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set build_dir   [file normalize [flow_env BUILD $project_dir/build/noc_router]]
+set stage_dir   [file normalize [flow_env FLOW_OUT $build_dir/flow]]
+set report_dir  $stage_dir/reports
+
+set netlist     [flow_env NETLIST $build_dir/synth/1_synth.v]
+set sdc_func    [flow_env SDC $project_dir/constraints/func.sdc]
+set top         noc_router
+
+set kit         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir    $kit/sg13g2_stdcell
+set sram_dir    $kit/sg13g2_sram
+set srams       {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+
+set tech_lef    $cell_dir/lef/sg13g2_tech.lef
+set cell_lefs   [list $cell_dir/lef/sg13g2_stdcell.lef]
+foreach sram $srams {
+  lappend cell_lefs $sram_dir/lef/$sram.lef
+}
+
+# Liberty by corner
+array set cell_corner {
+  slow  slow_1p08V_125C
+  typ   typ_1p20V_25C
+  fast  fast_1p32V_m40C
+}
+array set sram_corner {
+  slow  slow_1p08V_125C
+  typ   typ_1p20V_25C
+  fast  fast_1p32V_m55C
+}
+foreach corner {slow typ fast} {
+  set liberty($corner) [list $cell_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib]
+  foreach sram $srams {
+    lappend liberty($corner) $sram_dir/lib/${sram}_$sram_corner($corner).lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Layers and tracks
+# ----------------------------------------------------------------------------
+
+set signal_layer_min      Metal1
+set signal_layer_max      Metal5
+set clock_layer_min       Metal2
+set clock_layer_max       Metal5
+
+# The kit's own track pitches miss the cell pins, so every routing layer
+# gets 0.48 um in x and 0.42 um in y.
+set track_layers          {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x         0.48
+set track_pitch_y         0.42
+
+# Estimated wire parasitics (kOhm/um, pF/um). The LEF sheet values give about
+# half the capacitance that extraction finds, so correlated figures are used.
+set wire_res_signal       2.07e-3
+set wire_cap_signal       1.73e-4
+set wire_res_clock        2.49e-3
+set wire_cap_clock        1.45e-4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site                  CoreSite
+set start_utilization     0.46
+set aspect_ratio          3.5
+set core_margin_x         11.52
+set core_margin_y         11.34
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_halo            20.0
+set macro_gap             10.08
+set channel_min           225.0
+set port_names            {cpu dma sdram flash bridge}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_hor_layers        {Metal3}
+set pin_ver_layers        {Metal2 Metal4}
+set pin_edge_margin       10.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width            0.44
+set strap_width           4.0
+set strap_pitch           60.0
+set strap_offset          20.0
+set sram_strap_width      3.0
+set sram_strap_pitch      17.68
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+array set scan_equivalent {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_chains           8
+set scan_enable_port      scan_en
+set test_ports            {scan_en scan_mode}
+set scan_column_width     40.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density         0.60
+set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high              {sg13g2_tiehi L_HI}
+set tie_low               {sg13g2_tielo L_LO}
+set tie_separation        5.0
+set max_wire_length       1000
+set report_paths          20
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Metal2 is kept light because crowding it slows detailed routing most.
+set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 30
+
+# ----------------------------------------------------------------------------
+# Helpers shared by the stages
+# ----------------------------------------------------------------------------
+
+set_thread_count [flow_env THREADS 4]
+file mkdir $stage_dir $report_dir
+
+proc read_corner_liberty {corner} {
+  foreach lib $::liberty($corner) {
+    read_liberty $lib
+  }
+}
+
+proc open_stage {name} {
+  read_db $::stage_dir/$name.odb
+  read_corner_liberty slow
+  read_sdc $::sdc_func
+  set_wire_rc -signal -resistance $::wire_res_signal -capacitance $::wire_cap_signal
+  set_wire_rc -clock -resistance $::wire_res_clock -capacitance $::wire_cap_clock
+}
+
+proc save_stage {name} {
+  write_db $::stage_dir/$name.odb
+}
