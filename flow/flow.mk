@@ -35,11 +35,12 @@ $(STAMPS)/place.sha:     STAMP_INPUTS = flow/settings.tcl flow/place.tcl $(SDC_F
 # ----------------------------------------------------------------------------
 
 # run_stage SCRIPT, LOG
+# A failed stage loses its database, so that the next call runs it again.
 define run_stage
 	@mkdir -p $(LOGS)
 	@echo "layout: $(1)"
 	@$(FLOW_ENV) $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(LOGS)/$(2).log 2>&1 \
-	  || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
+	  || { tail -n 30 $(LOGS)/$(2).log; rm -f $@; exit 1; }
 endef
 
 $(FLOW_OUT)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha

@@ -173,6 +173,36 @@ foreach inst [concat [lreverse $wide(bridge)] $narrow(bridge)] {
 }
 
 # ----------------------------------------------------------------------------
+# Legality: inside the core, on the manufacturing grid, no overlap
+# ----------------------------------------------------------------------------
+
+set grid   [[ord::get_db_tech] getManufacturingGrid]
+set placed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend placed $inst
+  }
+}
+foreach inst $placed {
+  set box  [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "$name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "$name is off the manufacturing grid"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] &&
+        [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+      error "$name overlaps [$other getName]"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Halos and blockages
 # ----------------------------------------------------------------------------
 

@@ -52,6 +52,21 @@ add_pdn_connect -grid sram_upright -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Supply connectivity
+set floating {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating] > 0} {
+  error "[llength $floating] supply pins are unconnected: [lrange $floating 0 4]"
+}
+check_power_grid -net VDD -floorplanning -error_file $report_dir/pdn_VDD.rpt
+check_power_grid -net VSS -floorplanning -error_file $report_dir/pdn_VSS.rpt
+
 # Figures
 set report [open $report_dir/pdn.rpt w]
 foreach net_name {VDD VSS} {

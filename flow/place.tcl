@@ -54,8 +54,8 @@ set report [open $report_dir/place_timing.rpt w]
 puts $report [format "%-18s %9s ns" "setup WNS" [sta::format_time [sta::worst_slack_cmd max] 3]]
 puts $report [format "%-18s %9s ns" "setup TNS" [sta::format_time [sta::total_negative_slack_cmd max] 3]]
 close $report
-report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $report_dir/place_paths.rpt
+report_checks -path_delay max -group_path_count $report_paths -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 report_design_area >> $report_dir/place_timing.rpt
 puts [exec cat $report_dir/place_timing.rpt]
@@ -66,3 +66,18 @@ puts [exec cat $report_dir/place_timing.rpt]
 
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/place_congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Constraint coverage
+# ----------------------------------------------------------------------------
+
+# Every endpoint must be timed and every register clocked. The stage fails
+# here, after its database and reports are written, so that they can be read.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
+  -generated_clocks > $report_dir/place_constraints.rpt
+set gaps [open $report_dir/place_constraints.rpt]
+set warnings [regexp -all -line {^Warning} [read $gaps]]
+close $gaps
+if {$warnings > 0} {
+  error "$warnings constraint gaps, listed in $report_dir/place_constraints.rpt"
+}
