@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands and synthesis and equivalence rules
+# ----------------------------------------------------------------------------
+
+PDK_ROOT ?= /opt/pdk
+
+# ============================================================================
+# Commands
+# ============================================================================
+
+SYNTH     := gatesyn
+PNR       := laypnr
+STA       := sta
+SIM_POPPY := poppy
+EQUIV     := eqcheck
+
+-include tools/sim.mk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_SDC ?= constraints/func.sdc
+
+$(BUILD)/synth/1_synth.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) SYNTH_SDC=$(SYNTH_SDC) NUM_CONN=$(NUM_CONN) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" PDK_ROOT=$(PDK_ROOT) \
+	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
+	cat $(@D)/synth_counts.txt
+
+.PHONY: synth
+synth: $(BUILD)/synth/1_synth.v
+
+# ============================================================================
+# Equivalence of a netlist against the RTL
+# ============================================================================
+
+EQUIV_NETLIST ?= $(BUILD)/synth/1_synth.v
+EQUIV_HINTS   ?= $(BUILD)/synth/stages
+EQUIV_DIR     ?= $(BUILD)/equiv
+EQUIV_BUDGET  ?= 3600
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	NUM_CONN=$(NUM_CONN) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" PDK_ROOT=$(PDK_ROOT) \
+	EQUIV_BUDGET=$(EQUIV_BUDGET) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+	tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR) $(EQUIV_HINTS)
