@@ -260,7 +260,7 @@ if {$complete == 0 && $check_stage eq "floorplan"} {
   verdict "scan chains" [expr {$complete == $scan_chains}] "$complete of $scan_chains complete"
   verdict "scan flops" [expr {$chained == $scan_flops}] "$chained of $scan_flops on a chain"
   verdict "chain balance" [expr {$spread <= 0.02 * $chained / $scan_chains}] \
-    "router chains of [join $lengths { }] flops"
+    "chains of [join $lengths { }] flops, the last on cfg_clk"
   verdict "chain ends" [expr {[llength $bad_ends] == 0}] \
     "[llength $bad_ends] chains end on a synchroniser's first stage"
 }
