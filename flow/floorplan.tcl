@@ -16,11 +16,12 @@ read_sdc $sdc_func
 source $flow_dir/tieoffs.tcl
 
 # Synthesized area
+set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  set area   [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu) ** 2}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
@@ -30,14 +31,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Outline
 # The die keeps the aspect ratio and the core the starting utilization, with
-# the same margin on every side. The core is then rounded to whole rows and
-# sites, which moves either figure by well under one percent.
+# a margin of one site row or so on every side. The core is then rounded to
+# whole rows and sites, which moves either figure by well under one percent.
 set total_area  [expr {$cell_area + $macro_area}]
 set core_target [expr {$total_area / $start_utilization}]
 set margin_term [expr {2 * $aspect_ratio * $core_margin_y - 2 * $core_margin_x}]
 set core_height [expr {(-$margin_term + sqrt($margin_term ** 2 + 4 * $aspect_ratio * $core_target)) / (2 * $aspect_ratio)}]
-set row_height  3.78
-set site_width  0.48
+foreach lib [[ord::get_db] getLibs] {
+  set core_site [$lib findSite $site]
+  if {$core_site ne "NULL"} {
+    break
+  }
+}
+set row_height  [expr {[$core_site getHeight] / double($dbu)}]
+set site_width  [expr {[$core_site getWidth] / double($dbu)}]
 set rows        [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites       [expr {int(round($core_target / $core_height / $site_width))}]
@@ -54,7 +61,6 @@ foreach layer $track_layers {
     -x_offset [expr {$track_pitch_x / 2}] -y_offset [expr {$track_pitch_y / 2}]
 }
 make_tracks TopMetal1
-make_tracks TopMetal2
 
 # Figures
 set utilization [expr {100.0 * $total_area / ($core_width * $core_height)}]

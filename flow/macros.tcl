@@ -58,8 +58,9 @@ set core_x0       [um [$core xMin]]
 set core_y0       [um [$core yMin]]
 set core_width    [expr {[um [$core xMax]] - $core_x0}]
 set core_height   [expr {[um [$core yMax]] - $core_y0}]
-set row_height    3.78
-set site_width    0.48
+set core_site     [[lindex [$block getRows] 0] getSite]
+set row_height    [um [$core_site getHeight]]
+set site_width    [um [$core_site getWidth]]
 
 # One long edge holds two ports of three macros each. If that leaves less
 # than the pin channels need, the 256x16 macros stand upright in the band.
@@ -97,7 +98,7 @@ proc place_sram {inst x y orient} {
 
 set y_north [expr {$core_height - $depth}]
 set y_north_upright [expr {$core_height - $narrow_length}]
-set x [expr {0.0}]
+set x 0.0
 foreach inst $wide(cpu) {
   place_sram $inst $x $y_north R0
   set x [expr {$x + $wide_length + $macro_gap}]
@@ -128,7 +129,7 @@ if {$upright} {
 # South edge: flash west, SDRAM east, pins facing north
 # ----------------------------------------------------------------------------
 
-set x [expr {0.0}]
+set x 0.0
 foreach inst $wide(flash) {
   place_sram $inst $x 0.0 MX
   set x [expr {$x + $wide_length + $macro_gap}]
