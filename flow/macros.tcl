@@ -161,16 +161,19 @@ if {$upright} {
 # Bridge: upright column at the east end of the band, pins facing west
 # ----------------------------------------------------------------------------
 
-set column_top [expr {$core_height - $depth - $macro_halo}]
-if {$column_top - $wide_length < $depth + 2 * $macro_halo} {
-  error "the band is [expr {$core_height - 2 * $depth}] um tall, too short for the bridge column"
+# The column is centred in the band, so that the SRAM rows above and below
+# it keep equal room in front of their pins. Every bridge macro faces west,
+# so the gaps between them are pin channels, not just spacing.
+set band [expr {$core_height - 2 * $depth}]
+if {($band - $wide_length) / 2 < 2 * $macro_halo} {
+  error "the band is $band um tall, too short for the bridge column"
 }
 set x $core_width
 foreach inst [concat [lreverse $wide(bridge)] $narrow(bridge)] {
   set x [expr {$x - $depth}]
   set height [um [[$inst getMaster] getWidth]]
-  place_sram $inst $x [expr {$column_top - $height}] R270
-  set x [expr {$x - $macro_gap}]
+  place_sram $inst $x [expr {$depth + ($band - $height) / 2}] R270
+  set x [expr {$x - $bridge_gap}]
 }
 
 # ----------------------------------------------------------------------------

@@ -90,6 +90,7 @@ set core_margin_y         11.34
 
 set macro_halo            20.0
 set macro_gap             10.08
+set bridge_gap            60.0
 set channel_min           225.0
 set port_names            {cpu dma sdram flash bridge}
 
