@@ -72,10 +72,10 @@ The worst setup paths at ``NUM_CONN`` = 8, grouped by the units at their
 ends, are listed below. All but the register-port path lie on ``clk``. The
 layout estimate meets the 7.5 ns clock by 0.05 ns, and its latest path
 runs from a queue's ``g_nonempty`` flag to the allocator's offer register
-(arrival 7.00 ns, needed 7.06 ns). The first six figures below come from synthesis. The SRAM
-and register-port figures come from static timing of the netlist with ideal
-clocks and no wire load, and the two flit-port figures from the layout
-estimate.
+(arrival 7.00 ns, needed 7.06 ns). The first six figures below come from
+synthesis. The SRAM and register-port figures come from static timing of the
+netlist with ideal clocks and no wire load, and the two flit-port figures
+from the layout estimate.
 
 .. table:: Worst setup paths at NUM_CONN = 8
 
