@@ -9,10 +9,7 @@ module rtr_regulator
   parameter int PORT_INDEX = 0
 ) (
   input  logic                                clk,
-  // verilator lint_off SYNCASYNCNET
-  // The assertion reads the reset only to disable itself
   input  logic                                rst_n,
-  // verilator lint_on SYNCASYNCNET
   input  logic                                scan_mode,
   input  logic [NUM_CONN-1:0]                 g_nonempty,
   input  logic [NUM_CONN-1:0]                 g_several,
@@ -243,8 +240,9 @@ module rtr_regulator
 
     assign slack_next[q] = g_nonempty[q] ? slack_ahead : {1'b0, deadline[q]};
 
-    // No debit below one token
-    debit_needs_token : assert property (@(posedge clk) disable iff (!rst_n) !debit || (tokens >= TOKEN_ONE[TOKEN_BITS-1:0]));
+    // No debit below one token. Reset clears the offers, so the property
+    // needs no disable term, which keeps the reset net purely asynchronous.
+    debit_needs_token : assert property (@(posedge clk) !debit || (tokens >= TOKEN_ONE[TOKEN_BITS-1:0]));
   end
 
 endmodule
