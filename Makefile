@@ -4,7 +4,7 @@
 
 SHELL    := /bin/bash
 BUILD    ?= build/noc_router
-NUM_CONN ?= 8
+NUM_CONN ?= 6
 THREADS  ?= 4
 
 RTL_FILES := rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv rtl/noc_router.sv,$(sort $(wildcard rtl/*.sv))) rtl/noc_router.sv

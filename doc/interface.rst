@@ -120,10 +120,10 @@ zero and are ignored on write.
    0x080            rw      0           [15:0] dropped flits, saturating; [31] sticky drop flag
    0x081            rw      0           [15:0] single-error flits, saturating
    0x082            rw      0           [15:0] double-error flits, saturating
-   0x083            ro      0x1_00FF    [NUM_CONN-1:0] guaranteed queue empty; [16] best-effort queue empty
+   0x083            ro      0x1_003F    [NUM_CONN-1:0] guaranteed queue empty; [16] best-effort queue empty
    ===============  ======  ==========  =============================================================
 
-The reset value of 0x083 is shown for ``NUM_CONN`` = 8. Offsets 0x020 + 4q for
+The reset value of 0x083 is shown for ``NUM_CONN`` = 6. Offsets 0x020 + 4q for
 q at or above ``NUM_CONN``, and every offset not listed, are unmapped.
 
 .. table:: Connection table entry

@@ -64,8 +64,11 @@ guaranteed queue floor(192 / ``NUM_CONN``) slots.
    12          16                     256
    ==========  =====================  ==================
 
-``NUM_CONN`` is set at the first synthesis to the value that comes nearest
-30,000 cells. The count and the chosen value are recorded in the run table.
+``NUM_CONN`` was set at the first synthesis to the value that comes nearest
+30,000 logic cells. Every value from 6 to 12 came out above it, at about
+5,600 logic cells a connection, so ``NUM_CONN`` is 6 (47,061 logic cells,
+run record *First synthesis and size of noc_router*). Each guaranteed queue
+then holds 32 slots. Figures below that depend on the size are given for 6.
 
 3 Units
 =======
@@ -270,8 +273,8 @@ the link and lookup registers. The router returns a credit (one pulse on
 ``rx_credit``, at most one a cycle) only while *R* stays at or below the
 smallest free space among the input's queues, counting the return. So a
 credited flit never finds its queue full, and a full queue throttles its own
-link. With empty queues the window is the guaranteed queue size (24 at
-``NUM_CONN`` = 8), which exceeds the credit round trip, so the link carries
+link. With empty queues the window is the guaranteed queue size (32 at
+``NUM_CONN`` = 6), which exceeds the credit round trip, so the link carries
 one flit a cycle.
 
 After the router's synchronised reset ends, the router starts returning

@@ -5,7 +5,7 @@
 module noc_router
   import rtr_pkg::*;
 #(
-  parameter int NUM_CONN = 8
+  parameter int NUM_CONN = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
