@@ -22,7 +22,15 @@ EQUIV     := eqcheck
 
 SYNTH_SDC ?= constraints/func.sdc
 
-$(BUILD)/synth/1_synth.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+# Synthesis reruns when the content of its inputs changes, not their time
+SYNTH_STAMP := $(BUILD)/synth/inputs.sha
+
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; echo "NUM_CONN=$(NUM_CONN)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(BUILD)/synth/1_synth.v: $(SYNTH_STAMP)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	SYNTH_DIR=$(@D) SYNTH_SDC=$(SYNTH_SDC) NUM_CONN=$(NUM_CONN) THREADS=$(THREADS) \
