@@ -9,8 +9,10 @@ THREADS  ?= 4
 
 RTL_FILES := rtl/rtr_pkg.sv $(filter-out rtl/rtr_pkg.sv rtl/noc_router.sv,$(sort $(wildcard rtl/*.sv))) rtl/noc_router.sv
 
-.PHONY: all
+.PHONY: all FORCE
 all: synth
+
+FORCE:
 
 -include tools/tools.mk
 -include tb/tb.mk
