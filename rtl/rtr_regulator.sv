@@ -38,8 +38,7 @@ module rtr_regulator
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam logic [TOKEN_BITS:0]   TOKEN_ONE       = (TOKEN_BITS + 1)'(32'h0001_0000);
-  localparam logic [TOKEN_BITS:0]   TOKEN_TWO       = (TOKEN_BITS + 1)'(32'h0002_0000);
+  localparam logic [TOKEN_BITS-1:0] TOKEN_ONE       = TOKEN_BITS'(32'h0001_0000);
   localparam logic [SLACK_BITS-1:0] SLACK_MOST_LATE = {1'b1, {(SLACK_BITS - 1){1'b0}}};
   localparam logic [8:0]            QUEUE_END       = OFS_QUEUE + 9'(4 * NUM_CONN);
 
@@ -192,9 +191,26 @@ module rtr_regulator
   for (genvar q = 0; q < NUM_CONN; q++) begin : g_bucket
     logic                  debit;
     logic [TOKEN_BITS-1:0] tokens;
-    logic [TOKEN_BITS:0]   sum;
-    logic [TOKEN_BITS:0]   sum_spent;
-    logic [TOKEN_BITS:0]   ceiling;
+    logic [7:0]            whole;
+    logic [15:0]           fraction_sum;
+    logic                  carry;
+    logic                  step;
+    logic                  fraction_nonzero;
+    logic [8:0]            whole_up;
+    logic [7:0]            whole_down;
+    logic                  whole_zero;
+    logic                  whole_above;
+    logic                  whole_at;
+    logic                  whole_below_one;
+    logic                  whole_above_one;
+    logic                  whole_at_one;
+    logic                  clip_still;
+    logic                  clip_up;
+    logic                  clip_down;
+    logic [TOKEN_BITS-1:0] capped;
+    logic [TOKEN_BITS-1:0] tokens_still;
+    logic [TOKEN_BITS-1:0] tokens_up;
+    logic [TOKEN_BITS-1:0] tokens_down;
     logic [TOKEN_BITS-1:0] tokens_kept;
     logic [TOKEN_BITS-1:0] tokens_spent;
     logic [SLACK_BITS-1:0] slack_ahead;
@@ -203,14 +219,36 @@ module rtr_regulator
 
     assign debit = grant & offer_valid & offer_guar & (offer_queue == QIDX_BITS'(q));
 
+    // The rate adds at most one whole token, so the sum is the whole part
+    // plus a step of 0 or 1 and the fraction sum. The limits against the
+    // burst are taken from the whole part alone, beside the fraction adder.
+    assign whole                 = tokens[TOKEN_BITS-1:16];
+    assign {carry, fraction_sum} = {1'b0, tokens[15:0]} + {1'b0, rate[q][15:0]};
+    assign step                  = rate[q][16] | carry;
+    assign fraction_nonzero      = |fraction_sum;
+
+    // Whole part against the burst
+    assign whole_up        = {1'b0, whole} + 9'd1;
+    assign whole_down      = whole - 8'd1;
+    assign whole_zero      = whole == 8'd0;
+    assign whole_above     = whole > burst[q];
+    assign whole_at        = whole == burst[q];
+    assign whole_below_one = whole_up == {1'b0, burst[q]};
+    assign whole_above_one = {1'b0, whole} > ({1'b0, burst[q]} + 9'd1);
+    assign whole_at_one    = {1'b0, whole} == ({1'b0, burst[q]} + 9'd1);
+
+    // Sum, sum plus one and sum less one, each clipped at the burst
+    assign clip_still   = whole_above | (whole_at & fraction_nonzero);
+    assign clip_up      = whole_above | whole_at | (whole_below_one & fraction_nonzero);
+    assign clip_down    = whole_above_one | (whole_at_one & fraction_nonzero);
+    assign capped       = {burst[q], 16'h0000};
+    assign tokens_still = clip_still ? capped : {whole, fraction_sum};
+    assign tokens_up    = clip_up ? capped : {whole_up[7:0], fraction_sum};
+    assign tokens_down  = whole_zero ? '0 : (clip_down ? capped : {whole_down, fraction_sum});
+
     // Both outcomes are formed ahead of the grant, which then only selects
-    assign sum          = {1'b0, tokens} + (TOKEN_BITS + 1)'(rate[q]);
-    assign sum_spent    = sum - TOKEN_ONE;
-    assign ceiling      = {1'b0, burst[q], 16'h0000};
-    assign tokens_kept  = (sum > ceiling) ? ceiling[TOKEN_BITS-1:0] : sum[TOKEN_BITS-1:0];
-    assign tokens_spent = (sum < TOKEN_ONE) ? '0
-                        : (sum_spent > ceiling) ? ceiling[TOKEN_BITS-1:0]
-                        : sum_spent[TOKEN_BITS-1:0];
+    assign tokens_kept  = step ? tokens_up : tokens_still;
+    assign tokens_spent = step ? tokens_still : tokens_down;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -222,8 +260,8 @@ module rtr_regulator
 
     // The burst is never below one flit, so the clip at the burst can't
     // change either ready bit and is left out of their path.
-    assign ready_b[q] = g_nonempty[q] & (sum >= TOKEN_ONE);
-    assign ready_a[q] = g_several[q] & (sum >= TOKEN_TWO);
+    assign ready_b[q] = g_nonempty[q] & (step | ~whole_zero);
+    assign ready_a[q] = g_several[q] & ((whole >= 8'd2) | ((whole == 8'd1) & step));
 
     // The register holds the slack of the following cycle, one step ahead,
     // to keep the decrement out of the offer path.
@@ -238,11 +276,14 @@ module rtr_regulator
       end
     end
 
-    assign slack_next[q] = g_nonempty[q] ? slack_ahead : {1'b0, deadline[q]};
+    // An empty queue shows its deadline less one here, not its deadline.
+    // No head of an empty queue is eligible, so the value is never used,
+    // and leaving out the select keeps the queue flags off the compare.
+    assign slack_next[q] = slack_ahead;
 
     // No debit below one token. Reset clears the offers, so the property
     // needs no disable term, which keeps the reset net purely asynchronous.
-    debit_needs_token : assert property (@(posedge clk) !debit || (tokens >= TOKEN_ONE[TOKEN_BITS-1:0]));
+    debit_needs_token : assert property (@(posedge clk) !debit || (tokens >= TOKEN_ONE));
   end
 
 endmodule
