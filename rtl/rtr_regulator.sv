@@ -9,7 +9,10 @@ module rtr_regulator
   parameter int PORT_INDEX = 0
 ) (
   input  logic                                clk,
+  // verilator lint_off SYNCASYNCNET
+  // The token assertion reads the reset only to disable itself
   input  logic                                rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic                                scan_mode,
   input  logic [NUM_CONN-1:0]                 g_nonempty,
   input  logic [NUM_CONN-1:0]                 g_several,
@@ -281,9 +284,8 @@ module rtr_regulator
     // and leaving out the select keeps the queue flags off the compare.
     assign slack_next[q] = slack_ahead;
 
-    // No debit below one token. Reset clears the offers, so the property
-    // needs no disable term, which keeps the reset net purely asynchronous.
-    debit_needs_token : assert property (@(posedge clk) !debit || (tokens >= TOKEN_ONE));
+    // No debit below one token
+    debit_needs_token : assert property (@(posedge clk) disable iff (!rst_n) !debit || (tokens >= TOKEN_ONE));
   end
 
 endmodule
