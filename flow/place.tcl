@@ -37,6 +37,13 @@ foreach port $test_ports {
   set_case_analysis 0 [get_ports $port]
 }
 
+# Setup repair
+# The offer wires from the regulators to the allocator cross a third of the
+# band, and synthesis sized their drivers for short nets. Without this pass
+# one such gate alone drives 0.08 pF with a 1.1 ns slew.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
 # Legalisation
 detailed_placement
 optimize_mirroring

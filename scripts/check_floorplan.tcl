@@ -195,26 +195,37 @@ verdict "east edge" [expr {$sides(east) == 0}] "$sides(east) pins on the east ed
 # Scan chains, traced from scan_in through SCD and buffers to scan_out
 # ----------------------------------------------------------------------------
 
-# Next scan flop fed by a net, passing through buffers
-proc next_on_chain {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return [list flop $inst]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *_buf_* [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} {
-      set step [next_on_chain [[$inst findITerm X] getNet]]
-      if {$step ne {}} {
-        return $step
+# Next scan flop fed by a net, through buffers and pairs of inverters that
+# timing repair may put on the way. An odd count of inverters would invert
+# the chain, so such a path is not followed.
+proc next_on_chain {net {inversions 0}} {
+  if {$inversions % 2 == 0} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list flop [$iterm getInst]]
       }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match *_buf_* $master]} {
+      set step [next_on_chain [[$inst findITerm X] getNet] $inversions]
+    } elseif {[string match *_inv_* $master]} {
+      set step [next_on_chain [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+    } else {
+      continue
+    }
+    if {$step ne {}} {
+      return $step
     }
   }
   return {}
