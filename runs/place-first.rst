@@ -1,21 +1,23 @@
 ..
    ----------------------------------------------------------------------------
-   place-first.rst : first floorplan and placement of the full netlist
+   place-first.rst : first floorplans and placements of the full netlist
    ----------------------------------------------------------------------------
 
 ==========================================
 First placement of noc_router
 ==========================================
 
-1 Run
-=====
+1 Runs
+======
 
-The synthesized netlist at ``NUM_CONN`` = 8 (60,330 cells, 956,105 um2 of
-standard cells) was taken through the layout flow to detailed placement with
-the functional constraints, at the slow corner with ideal clocks, as::
+Two synthesized netlists were taken through the layout flow to detailed
+placement with the functional constraints, at the slow corner with ideal
+clocks, as::
 
    make place THREADS=8
 
+The first was synthesized at ``NUM_CONN`` = 8 (60,330 cells, 956,105 um2 of
+standard cells) and the second at ``NUM_CONN`` = 6 (49,705 cells, 807,907 um2).
 Timing includes the scan flip-flops, the clock gates, 5% derates and the
 setup uncertainty of the constraints. Figures after placement come from wire
 estimates, not from routing.
@@ -23,35 +25,35 @@ estimates, not from routing.
 2 Floorplan
 ===========
 
-The outline is derived from the synthesized area. Its figures are given
-below.
+The outline is derived from the synthesized area. Its figures for both
+netlists are given below.
 
 .. table:: Floorplan figures
 
-   ===============================  ======================
-   figure                           value
-   ===============================  ======================
-   die                              4,142.88 x 1,186.92 um
-   core                             4,119.84 x 1,164.24 um
-   die aspect                       3.490
-   starting utilization             46.00 %
-   free north edge (one channel)    428 um
-   free south edge (channel, pins)  286 + 143 um
-   256x16 macros upright            no
-   ===============================  ======================
+   ===============================  ======================  ======================
+   figure                           NUM_CONN = 8            NUM_CONN = 6
+   ===============================  ======================  ======================
+   die                              4,142.88 x 1,186.92 um  4,008.48 x 1,145.34 um
+   core                             4,119.84 x 1,164.24 um  3,985.44 x 1,122.66 um
+   die aspect                       3.490                   3.500
+   starting utilization             46.00 %                 46.00 %
+   free north edge (one channel)    428 um                  294 um
+   free south edge (channel, pins)  286 + 143 um            196 + 98 um
+   256x16 macros upright            no                      no
+   ===============================  ======================  ======================
 
-The long edges leave 428 um free with every macro lying, more than the
-225 um that the pin channels need, so the 256x16 macros stay in the rows.
-An outline with less than 225 um free is laid out with them upright, which
-was checked on a smaller stand-in netlist (644 um free per edge).
+Both outlines leave more than the 225 um of free long edge that the pin
+channels need, so the 256x16 macros stay in the rows. An outline with less
+is laid out with them upright, which was checked on a smaller stand-in
+netlist (644 um free per edge).
 
 3 Bridge column
 ===============
 
-In the first placement the bridge column stood one halo below the north
-row, and its macros were 10 um apart. Eight read-data pins of the DMA SRAM
-above the column then had to reach their loads around it, and were over the
-SRAM's load limit::
+In the first placement at ``NUM_CONN`` = 8 the bridge column stood one halo
+below the north row, and its macros were 10 um apart. Eight read-data pins
+of the DMA SRAM above the column then had to reach their loads around it,
+and were over the SRAM's load limit::
 
    g_port[1].u_queue.u_sram_mid.g_256x32.u_macro/B_DOUT[31]    0.06    0.09   -0.02 (VIOLATED)
 
@@ -61,7 +63,7 @@ eastern bridge SRAM, whose pins faced the back of its neighbour across
 a pin channel with a row of cells in it. The figures of the three placements
 are given below.
 
-.. table:: Bridge column placements
+.. table:: Bridge column placements at NUM_CONN = 8
 
    ====================  ========  ========  ==============  ===========  ==============
    column                WNS ns    TNS ns    pins over load  overflow     tightest gcell
@@ -74,72 +76,93 @@ are given below.
 The worst path in all three is the same offer-to-offer path of the grant
 loop, whose slack varied by about 0.3 ns between them.
 
-4 Timing
+4 Setup repair at placement
+===========================
+
+At ``NUM_CONN`` = 6 placement first closed at -0.379 ns. The worst path runs
+from a regulator's ``rate_value`` through the token sum (3.0 ns of carry
+chain) and the eligibility logic to the allocator's offer register. Its last
+gate stands beside the regulator and drives the offer wire across the band::
+
+   1    0.083    1.096    0.861    7.026 ^ _057034_/Y (sg13g2_a22oi_1)
+
+Synthesis sized that gate for a short net. A setup repair pass was added
+after the electrical repair, which sizes such drivers and buffers their
+wires. The figures before and after are given below.
+
+.. table:: Placement at NUM_CONN = 6 without and with setup repair
+
+   ==============  ========  ========  ===========  ==============  =========
+   placement       WNS ns    TNS ns    overflow     tightest gcell  area um2
+   ==============  ========  ========  ===========  ==============  =========
+   electrical      -0.379    -0.641    75 tracks    92 %            2,262,584
+   with setup      +0.843    0.000     60 tracks    92 %            2,255,338
+   ==============  ========  ========  ===========  ==============  =========
+
+The repair resized 5,778 cells, removed 2,043 buffers and added 937.
+
+5 Timing
 ========
 
-Setup slack after the last placement is -0.065 ns (TNS -0.156 ns), against
--0.375 ns set for this stage. The paths by kind are listed below.
+The setup slack of the last placement at ``NUM_CONN`` = 6 is given below by
+kind of path.
 
 .. table:: Setup slack by path at placement
 
-   ========  ===================================================================
+   ========  ==================================================================
    slack ns  path
-   ========  ===================================================================
-   -0.065    ``u_allocator.offer[12]`` to ``u_allocator.offer[138]`` (grant loop)
-   +0.196    ``u_allocator.offer[50]`` to ``u_allocator.offer[148]``
-   +0.62     SRAM ``B_DOUT`` to ``read_data_q``, SDRAM (other ports up to 0.72)
-   +1.16     output register to ``bridge_tx_*`` (other ports 2.23 to 2.78)
-   +1.39     ``bridge_rx_*`` to the link register (other ports 2.13 to 3.46)
-   ========  ===================================================================
+   ========  ==================================================================
+   +0.843    ``u_allocator.offer[79]`` to ``u_allocator.offer[86]`` (grant loop)
+   +0.863    regulator ``rate_value`` to ``u_allocator.offer[83]``
+   +0.91     SRAM ``B_DOUT`` to ``read_data_q``, bridge (other ports to 1.06)
+   +1.18     output register to ``bridge_tx_*`` (other ports 2.31 to 2.74)
+   +1.97     ``bridge_rx_*`` to the link register (other ports 2.17 to 3.30)
+   ========  ==================================================================
 
-The grant-loop path spends about 4.3 ns in logic and about 2.7 ns in wires
-and their buffers: the offer register drives 0.115 pF across the band
-(0.60 ns), and a ``nand4_1`` drives 0.049 pF with a 0.9 ns slew (0.84 ns).
-Timing repair, which does not run at this stage, is expected to size that
-gate. The first load of each SRAM read pin lies a median of 40 to 232 um
-from the pin and at most 275 um, because the placer pulls the read
-registers toward the crossbar. The SRAM clock advance of the
-specification's section 6 is meant to cover this path.
+The SRAM read path holds 0.9 ns with ideal clocks, before the SRAM clock
+advance of the specification's section 6. The bridge port paths have the least
+slack of the ports, because the bridge pins sit at the east end of the
+south edge, away from the crossbar.
 
-5 Congestion
+6 Congestion
 ============
 
 Global routing with the flow's layer adjustments ends with the overflow
 given below. Every overflowing gcell edge still has free tracks, and no area
-is above what detailed routing can fill.
+is above 92% of what detailed routing can fill.
 
-.. table:: Global route usage at placement
+.. table:: Global route usage at placement, NUM_CONN = 6
 
-   ========  =====  ========  ========
+   ========  =====  ========  =========
    layer     usage  overflow  max gcell
-   ========  =====  ========  ========
-   Metal2    40 %   271       3
-   Metal3    39 %   55        2
-   Metal4    23 %   52        2
-   Metal5    18 %   6         1
-   ========  =====  ========  ========
+   ========  =====  ========  =========
+   Metal2    39 %   47        2
+   Metal3    38 %   0         0
+   Metal4    21 %   13        1
+   Metal5    17 %   0         0
+   ========  =====  ========  =========
 
 The overflow lies in the middle of the band, on the vertical layers, where
 the crossbar's words along the strip meet the ports' logic.
 
-6 Checks
+7 Checks
 ========
 
 The floorplan check passes all 16 items on the placed DEF, with 8 chains of
-1,375, 1,375, 1,374, 1,375, 1,374, 1,375, 1,374 and 73 flip-flops. It was
+1,211, 1,210, 1,210, 1,211, 1,210, 1,210, 1,210 and 73 flip-flops. It was
 seen to fail on three bad inputs.
 
 .. table:: Checks on bad inputs
 
-   ===========================================  =====================================
+   ===========================================  ======================================
    input                                        outcome
-   ===========================================  =====================================
+   ===========================================  ======================================
    placed DEF with ``cpu_rx_data[0]`` east      fails pin sides and east edge, exit 1
    floorplan DEF checked as a placed stage      fails scan chains (not stitched), exit 1
    netlist with one ``A_DLY`` tied low          floorplan stage stops on the tie-off
-   ===========================================  =====================================
+   ===========================================  ======================================
 
-7 Open items
+8 Open items
 ============
 
 - The placement stage fails its constraint check on 16 unconstrained
@@ -149,6 +172,10 @@ seen to fail on three bad inputs.
 - The early sign-off run stops reading the placed DEF, because the grid's
   vias use the kit's TopVia1 rule (``viaTop1Array``), which the sign-off
   platform files name otherwise. With the kit's technology and cell LEFs
-  given as the platform, the run reads the DEF and fails only in the sdc,
-  constrained and exceptions checks of the constraints.
+  given as the platform, the run reads the DEF, passes the exceptions check
+  and fails the sdc and constrained checks on port entries and scan-port
+  delays.
+- On the upright SRAMs, 6 of the 8 narrow supply pins of each net in the
+  middle of the macro get no via, because they do not repeat at the strap
+  pitch. Each net still reaches every macro through its other pins.
 - Hold, the clock tree, IR drop and routing were not run.
