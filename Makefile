@@ -18,3 +18,21 @@ FORCE:
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+
+# ============================================================================
+# Late changes
+# ============================================================================
+
+ECO1_PATCH := eco/eco1_backlog_promotion.patch
+ECO1_TRIAL := $(BUILD)/eco1_trial
+
+# Trial synthesis of the first late change, to count what it adds
+.PHONY: eco1-trial
+eco1-trial: $(BUILD)/synth/1_synth.v
+	rm -rf $(ECO1_TRIAL)/src
+	mkdir -p $(ECO1_TRIAL)/src
+	cp -r rtl $(ECO1_TRIAL)/src/
+	patch -d $(ECO1_TRIAL)/src -p1 < $(ECO1_PATCH)
+	$(MAKE) synth BUILD=$(ECO1_TRIAL) RTL_FILES="$(addprefix $(ECO1_TRIAL)/src/,$(RTL_FILES))"
+	paste $(BUILD)/synth/synth_counts.txt $(ECO1_TRIAL)/synth/synth_counts.txt \
+	  | awk '{ printf "%-18s %12s %12s %+10.1f\n", $$1, $$2, $$4, $$4 - $$2 }'
