@@ -149,3 +149,29 @@ set_false_path -hold -from $request_words -to [get_pins u_config.bus*/D]
 set_max_delay 7.5 -ignore_clock_latency -from $answer_words -to [get_pins {u_config.cfg_rdata*/D u_config.cfg_error*/D}]
 # Held answer words into the response registers, no hold check
 set_false_path -hold -from $answer_words -to [get_pins {u_config.cfg_rdata*/D u_config.cfg_error*/D}]
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# The chains carry data only in shift mode. In function scan_en is held at 0
+# and the chain ports are idle, but every endpoint must be timed, so they get
+# the budget of the near flit ports on their own clock.
+set router_scan_in    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set router_scan_out   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set register_scan_in  [get_ports {scan_in[7]}]
+set register_scan_out [get_ports {scan_out[7]}]
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports scan_in*]
+set_load 0.010 [get_ports scan_out*]
+
+set_input_delay  {*}$router_edge   -max 3.0  $router_scan_in
+set_input_delay  {*}$router_edge   -min 0.0  $router_scan_in
+set_output_delay {*}$router_edge   -max 3.0  $router_scan_out
+set_output_delay {*}$router_edge   -min 0.0  $router_scan_out
+
+set_input_delay  {*}$register_edge -max 3.0  $register_scan_in
+set_input_delay  {*}$register_edge -min 0.0  $register_scan_in
+set_output_delay {*}$register_edge -max 3.0  $register_scan_out
+set_output_delay {*}$register_edge -min 0.0  $register_scan_out
+

@@ -28,8 +28,12 @@ set cell_dir    $kit/sg13g2_stdcell
 set sram_dir    $kit/sg13g2_sram
 set srams       {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
-set tech_lef    $cell_dir/lef/sg13g2_tech.lef
-set cell_lefs   [list $cell_dir/lef/sg13g2_stdcell.lef]
+# Technology and cell views are the flow platform's, which sign-off reads
+# too. The kit's own technology LEF names the TopVia1 rule differently, and a
+# DEF written with it can't be read against the platform's.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef    $platform_lef/sg13g2_tech.lef
+set cell_lefs   [list $platform_lef/sg13g2_stdcell.lef]
 foreach sram $srams {
   lappend cell_lefs $sram_dir/lef/$sram.lef
 }
