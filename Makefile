@@ -36,3 +36,23 @@ eco1-trial: $(BUILD)/synth/1_synth.v
 	$(MAKE) synth BUILD=$(ECO1_TRIAL) RTL_FILES="$(addprefix $(ECO1_TRIAL)/src/,$(RTL_FILES))"
 	paste $(BUILD)/synth/synth_counts.txt $(ECO1_TRIAL)/synth/synth_counts.txt \
 	  | awk '{ printf "%-18s %12s %12s %+10.1f\n", $$1, $$2, $$4, $$4 - $$2 }'
+
+# ============================================================================
+# Sign-off and continuous integration
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/noc_router.toml
+CI_CHECKS      ?= lock,design,bench
+
+# Testbench and its sign-off checks on the RTL
+.PHONY: signoff-bench
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_bench -j $(THREADS)
+
+# Constraints and taps of the placed design
+.PHONY: signoff-early
+signoff-early: $(BUILD)/flow/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff_early -j $(THREADS)
+
+.PHONY: ci
+ci: signoff-bench place check-floorplan equiv-place signoff-early
