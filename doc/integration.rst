@@ -28,7 +28,8 @@ sign-off configuration. A drop in the top level's TopMetal2 adds to it.
 
 Every partner of a flit port must follow these rules.
 
-- The partner is reset with the router domain (``rst_n``).
+- The partner is reset with the router domain (``rst_n``) and never alone.
+  It may leave reset one cycle before or after the router.
 - A sender asserts ``P_rx_valid`` only while it holds a credit from the
   router. It starts with no credit.
 - A receiver returns one pulse on ``P_tx_credit`` for each free slot of its

@@ -196,9 +196,16 @@ The grant, the token debit and the withdrawal of the granted head complete in
 one cycle, so no head is offered again on a spent token. To keep this loop in
 one cycle, each input computes in the offer cycle both its next offer if
 granted and its next offer if not, and the grant selects one of the two. The
-two differ only in the offered queue, whose next head (slack equal to the
-relative deadline, eligible if the queue held two or more flits and the debited
-count still holds a token) replaces the granted one.
+two differ only in the offered queue, whose next head replaces the granted
+one. That next head has slack equal to the relative deadline and is eligible
+if the queue held two or more flits, the debited count still holds a token,
+and its output passes the credit rule of section 3.5. A flit written in the
+cycle in which its queue's last flit is granted becomes head one cycle later.
+
+Eligibility for the offer register uses the token count, the non-empty flag
+and the slack of the selection cycle, one cycle before the grant. The output
+compares the slack that the offer registers hold. The round-robin pointer of
+every output starts after input 4, so input 0 is served first after reset.
 
 3.5 Crossbar and credit counters
 --------------------------------
@@ -270,7 +277,8 @@ in any particular queue. The queue manager keeps the reservation *R*: credits
 returned to the upstream sender, less flits that have since been written or
 dropped. *R* counts both the credits that the sender holds and the flits in
 the link and lookup registers. The router returns a credit (one pulse on
-``rx_credit``, at most one a cycle) only while *R* stays at or below the
+``rx_credit``, at most one a cycle, with the pulse in the output register
+counted in *R*) only while *R* stays at or below the
 smallest free space among the input's queues, counting the return. So a
 credited flit never finds its queue full, and a full queue throttles its own
 link. With empty queues the window is the guaranteed queue size (32 at
@@ -342,7 +350,11 @@ traffic running. After it ends, the port serves the next request once the
                    (80 ns)                through its synchroniser
    ==============  =====================  ============================================
 
-Both resets may be asserted at any time, together or apart.
+Both resets may be asserted at any time, together or apart. The flit link
+partners are reset with the router domain, never alone. A partner may leave
+reset one cycle before or after the router. A partner reset alone leaves the
+router's count of that link's credits wrong until the next router reset,
+because the router can't tell which credits the partner lost.
 
 5.3 Modes
 ---------
@@ -425,7 +437,52 @@ flags, the debit that stops at zero, spare cells in the allocator, regulators,
 crossbar and configuration block, and the reserved register address of the
 credit-reserve field, which reads zero in the base.
 
-10 Known limitations
+10 Protocol models
+==================
+
+The credit link and the grant loop are model-checked in Murphi (``make
+model``). The models are described, with their sizes, run times and what they
+leave out, in ``model/README.rst``. Both pass at the rules stated above.
+
+.. table:: Models and what they check
+
+   ================  ======================================================  ====================================
+   model             scope                                                   properties
+   ================  ======================================================  ====================================
+   ``credit_link``   one sender, the input's credit return with *R*, one     credits conserved, no flit without
+                     output counter and its receiver, link registers,        a credit or to a full queue, order,
+                     resets of the router domain with its partners           no deadlock
+   ``grant_loop``    two inputs, two outputs, two guaranteed queues and      no debit below one token, no offer
+                     best effort per input, tokens in quarter flits, the     or grant without credit, no loss or
+                     offer registers, options A and B, credit rule, EDF      duplication, order, bounded wait
+                     and round robin, cycle by cycle                         with prompt receivers
+   ================  ======================================================  ====================================
+
+The models leave out ECC, table contents and outgoing IDs, the SRAM data
+path, register writes, resets in the grant loop, and the full sizes (five
+ports, ``NUM_CONN`` queues, 8.16 tokens and 17-bit slack). The bounded wait
+is checked with receivers that return credits at once. With stalling
+receivers only the safety properties are checked. Each counterexample of a
+deliberately broken rule, and each finding below, is a bench case
+(``tests/cases/model_counterexamples.rst``, run ``test=model``).
+
+.. table:: Findings of the models
+
+   ==================================================  =================================================
+   finding                                             outcome
+   ==================================================  =================================================
+   the next head after a grant must pass the credit    stated in section 3.4, and in the RTL from the
+   rule, or it is offered to an output whose last      first version
+   credit the grant has just spent
+   a partner reset alone breaks the credit count of    stated in section 5.2 and the integration notes
+   its link until the next router reset
+   saturated slack makes the tie rule a fixed          listed in section 11
+   priority
+   a best-effort head without credit holds up every    listed in section 11
+   best-effort flit of its input
+   ==================================================  =================================================
+
+11 Known limitations
 ====================
 
 These cases are open and are listed in the design review table.
@@ -436,3 +493,11 @@ These cases are open and are listed in the design review table.
 - A head's slack counts from the cycle it becomes head, not from its arrival
   at the router. A burst of flits in one guaranteed queue therefore can finish
   later than its arrival plus the relative deadline.
+- Slack saturates at -65,536. Two heads that both wait that long for one
+  output are ordered by the tie rule, so the lower input wins every credit
+  until its queue drains. This needs a receiver that returns no credit for
+  more than 65,536 cycles.
+- The best-effort queue of an input is one FIFO. A best-effort head whose
+  output has no credit holds up every best-effort flit of that input. The
+  rule that a stalled receiver holds up only the heads bound for it holds for
+  guaranteed queues.
