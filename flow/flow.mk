@@ -28,7 +28,7 @@ $(STAMPS)/macros.sha:    STAMP_INPUTS = flow/settings.tcl flow/macros.tcl
 $(STAMPS)/pins.sha:      STAMP_INPUTS = flow/settings.tcl flow/pins.tcl
 $(STAMPS)/scan.sha:      STAMP_INPUTS = flow/settings.tcl flow/scan.tcl
 $(STAMPS)/pdn.sha:       STAMP_INPUTS = flow/settings.tcl flow/pdn.tcl
-$(STAMPS)/place.sha:     STAMP_INPUTS = flow/settings.tcl flow/place.tcl $(SDC_FUNC)
+$(STAMPS)/place.sha:     STAMP_INPUTS = flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC_FUNC)
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -225,6 +225,20 @@ foreach {x0 y0 x1 y1} [list \
   $blockage setMaxDensity 50.0
 }
 
+# The pin wires turn into the band just past each channel, where global
+# routing overflowed on the vertical layers. Cells in front of the mouths are
+# held to a lower density.
+foreach {x0 y0 x1 y1} [list \
+    [expr {$north_channel_x0 - $mouth_margin}] [expr {$core_height - $depth - $mouth_depth}] \
+    [expr {$north_channel_x1 + $mouth_margin}] [expr {$core_height - $depth}] \
+    [expr {$south_channel_x0 - $mouth_margin}] $depth \
+    [expr {$south_channel_x1 + $mouth_margin}] [expr {$depth + $mouth_depth}]] {
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round(($core_x0 + $x0) * $dbu)}] [expr {round(($core_y0 + $y0) * $dbu)}] \
+    [expr {round(($core_x0 + $x1) * $dbu)}] [expr {round(($core_y0 + $y1) * $dbu)}]]
+  $blockage setMaxDensity $mouth_density
+}
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------

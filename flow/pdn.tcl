@@ -7,12 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $stage_dir/2_4_scan.odb
 
 # Supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$}       -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
-global_connect
+connect_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -14,7 +14,16 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Global placement
+# The crossbar and allocator selections are dense fields of AND-OR cells,
+# whose pins overflowed the routing in front of the south channel and at the
+# middle. One site on each side of these cells spreads the fields.
+set_placement_padding -masters $padded_cells -left 1 -right 1
 global_placement -timing_driven -density $place_density
+
+# Spare cells
+# They are added ahead of stitching and the clock tree, so that the spare
+# flops join the chains and get clock leaves.
+source $flow_dir/spares.tcl
 
 # Scan chains
 source $flow_dir/scan_stitch.tcl

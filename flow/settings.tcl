@@ -71,6 +71,12 @@ set track_layers          {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x         0.48
 set track_pitch_y         0.42
 
+# Layer and via values correlated with extraction, for estimates from global
+# routes. With the technology LEF's own values the clock tree came out
+# 0.7 ns faster at global route than with these.
+set platform_rc           $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set extraction_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
 # Estimated wire parasitics (kOhm/um, pF/um). The LEF sheet values give about
 # half the capacitance that extraction finds, so correlated figures are used.
 set wire_res_signal       2.07e-3
@@ -96,6 +102,9 @@ set macro_halo            20.0
 set macro_gap             10.08
 set bridge_gap            60.0
 set channel_min           225.0
+set mouth_margin          60.0
+set mouth_depth           100.0
+set mouth_density         25.0
 set port_names            {cpu dma sdram flash bridge}
 
 # ----------------------------------------------------------------------------
@@ -136,7 +145,8 @@ set scan_column_width     40.0
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density         0.60
+set place_density         0.50
+set padded_cells          {sg13g2_a22oi_1 sg13g2_a221oi_1}
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tie_high              {sg13g2_tiehi L_HI}
 set tie_low               {sg13g2_tielo L_LO}
@@ -145,12 +155,54 @@ set max_wire_length       1000
 set report_paths          20
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8.
+set trunk_buffer          sg13g2_buf_8
+set trunk_stages          5
+set root_stages           3
+set cluster_size          8
+set max_skew              0.2
+set sram_clock_buffer     sg13g2_buf_4
+set sram_advance          0.9
+set sram_trunk_buffer     sg13g2_buf_16
+set sram_trunk_stages     4
+set sram_trunk_end        600.0
+set sram_delay_cell       sg13g2_dlygate4sd3_1
+set sram_delay_cell_delay 0.6
+set sram_stage_buffer     sg13g2_buf_2
+set sram_stage_delay      0.1
+set hold_margin           0.1
+set repair_corners        {slow fast}
+
+# ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Metal2 is kept light because crowding it slows detailed routing most.
-set route_adjustments     {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
-set congestion_iterations 30
+# Metal2 is kept light because crowding it slows detailed routing most. The
+# crossbar words meet the flash and SDRAM outputs in front of the south
+# channel, where only the vertical layers overflowed, so Metal2 and Metal4
+# are eased against the usual 0.65 and 0.15.
+set route_adjustments     {Metal2 0.45 Metal3 0.45 Metal4 0.10 Metal5 0.15}
+set congestion_iterations 100
+
+# Timing-driven layer choice crowds the critical nets onto the same layers and
+# left single-track overflows that no further round removed, so the final
+# routes are made without it. Setup holds more than 0.5 ns there.
+set critical_nets         0
+
+set route_setup_limit     -0.1
+
+# ----------------------------------------------------------------------------
+# Antennas, fill and detailed routing
+# ----------------------------------------------------------------------------
+
+set antenna_diode         sg13g2_antennanp
+set antenna_margin        10
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_iterations     64
+set droute_time_limit     3600
 
 # ----------------------------------------------------------------------------
 # Helpers shared by the stages
@@ -165,12 +217,33 @@ proc read_corner_liberty {corner} {
   }
 }
 
-proc open_stage {name} {
+# With more than one corner each gets its own Liberty set, so that repair
+# sees setup at the slow corner and hold at the fast one in one session.
+proc open_stage {name {corners slow}} {
   read_db $::stage_dir/$name.odb
-  read_corner_liberty slow
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $::liberty($corner) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    read_corner_liberty $corners
+  }
   read_sdc $::sdc_func
+  source $::platform_rc
   set_wire_rc -signal -resistance $::wire_res_signal -capacitance $::wire_cap_signal
   set_wire_rc -clock -resistance $::wire_res_clock -capacitance $::wire_cap_clock
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+  global_connect
 }
 
 proc save_stage {name} {
