@@ -195,9 +195,9 @@ verdict "east edge" [expr {$sides(east) == 0}] "$sides(east) pins on the east ed
 # Scan chains, traced from scan_in through SCD and buffers to scan_out
 # ----------------------------------------------------------------------------
 
-# Next scan flop fed by a net, through buffers and pairs of inverters that
-# timing repair may put on the way. An odd count of inverters would invert
-# the chain, so such a path is not followed.
+# Next scan flop fed by a net, through buffers, delay cells and pairs of
+# inverters that timing repair may put on the way. An odd count of inverters
+# would invert the chain, so such a path is not followed.
 proc next_on_chain {net {inversions 0}} {
   if {$inversions % 2 == 0} {
     foreach iterm [$net getITerms] {
@@ -217,7 +217,7 @@ proc next_on_chain {net {inversions 0}} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match *_buf_* $master]} {
+    if {[string match *_buf_* $master] || [string match *_dlygate* $master]} {
       set step [next_on_chain [[$inst findITerm X] getNet] $inversions]
     } elseif {[string match *_inv_* $master]} {
       set step [next_on_chain [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]

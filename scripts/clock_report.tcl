@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl : insertion delay, skew and SRAM clock advance
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# One corner a session, as sign-off times it. Extracted wires come from the
+# stage's SPEF, which the final stage writes.
+set stage   [flow_env CLOCK_STAGE 4_cts]
+set corner  [flow_env CORNER slow]
+set parasitics [flow_env PARASITICS global]
+set output  [flow_env CLOCK_REPORT $report_dir/clock_${stage}_$corner.rpt]
+
+read_db $stage_dir/$stage.odb
+read_corner_liberty $corner
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform_rc
+set_wire_rc -signal -resistance $wire_res_signal -capacitance $wire_cap_signal
+set_wire_rc -clock -resistance $wire_res_clock -capacitance $wire_cap_clock
+switch $parasitics {
+  extracted {
+    read_spef $stage_dir/$stage.spef
+  }
+  global {
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+      -clock $clock_layer_min-$clock_layer_max
+    foreach {layer adjustment} $route_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $congestion_iterations -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
+
+# Flip-flop clock pins only, SRAMs aside
+proc arrivals {pins} {
+  set values {}
+  foreach pin $pins {
+    if {![string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
+      lappend values [get_property $pin arrival_max_rise]
+    }
+  }
+  return $values
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set report [open $output w]
+puts $report [format "%-30s %s" "stage, corner" "$stage, $corner"]
+puts $report [format "%-30s %s" "parasitics" $parasitics]
+
+# ----------------------------------------------------------------------------
+# Registers by clock
+# ----------------------------------------------------------------------------
+
+puts $report [format "\n%-10s %8s %9s %9s %9s %9s" clock registers "min ns" "mean ns" "max ns" "skew ns"]
+foreach clock {clk cfg_clk} {
+  set values [arrivals [all_registers -clock $clock -clock_pins -edge_triggered]]
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set register_mean($clock) [mean $values]
+  puts $report [format "%-10s %8d %9.3f %9.3f %9.3f %9.3f" $clock [llength $values] \
+    $low $register_mean($clock) $high [expr {$high - $low}]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins against the mean register arrival
+# ----------------------------------------------------------------------------
+
+set advances {}
+puts $report [format "\n%-52s %9s %9s" SRAM "arrival" "advance"]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {A_CLK B_CLK} {
+    set arrival [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+    set advance [expr {$register_mean(clk) - $arrival}]
+    lappend advances $advance
+    puts $report [format "%-52s %9.3f %9.3f" "[$inst getName]/$pin" $arrival $advance]
+  }
+}
+puts $report [format "\n%-30s %9.3f ns" "SRAM advance, least" [tcl::mathfunc::min {*}$advances]]
+puts $report [format "%-30s %9.3f ns" "SRAM advance, mean" [mean $advances]]
+puts $report [format "%-30s %9.3f ns" "SRAM advance, most" [tcl::mathfunc::max {*}$advances]]
+
+# ----------------------------------------------------------------------------
+# Slack at this corner
+# ----------------------------------------------------------------------------
+
+puts $report [format "\n%-30s %9s ns" "setup WNS" [sta::format_time [sta::worst_slack_cmd max] 3]]
+puts $report [format "%-30s %9s ns" "setup TNS" [sta::format_time [sta::total_negative_slack_cmd max] 3]]
+puts $report [format "%-30s %9s ns" "hold WNS" [sta::format_time [sta::worst_slack_cmd min] 3]]
+puts $report [format "%-30s %9s ns" "hold TNS" [sta::format_time [sta::total_negative_slack_cmd min] 3]]
+close $report
+puts [exec cat $output]
+
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+report_checks -path_delay min -to $sram_pins -group_path_count 5 -format full_clock_expanded \
+  -digits 3 > [file rootname $output]_sram_hold.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 \
+  > [file rootname $output]_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 \
+  > [file rootname $output]_hold.rpt
