@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : layout stages from netlist to placement
+# flow.mk : layout stages from netlist to GDS
 # ----------------------------------------------------------------------------
 
 FLOW_OUT  := $(BUILD)/flow
@@ -8,6 +8,7 @@ LOGS      := $(FLOW_OUT)/logs
 NETLIST   ?= $(BUILD)/synth/1_synth.v
 SDC_FUNC  ?= constraints/func.sdc
 OPENROAD  ?= openroad
+PYTHON_EXE ?= python3
 
 FLOW_ENV  := BUILD=$(BUILD) FLOW_OUT=$(FLOW_OUT) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) THREADS=$(THREADS)
 
@@ -29,6 +30,10 @@ $(STAMPS)/pins.sha:      STAMP_INPUTS = flow/settings.tcl flow/pins.tcl
 $(STAMPS)/scan.sha:      STAMP_INPUTS = flow/settings.tcl flow/scan.tcl
 $(STAMPS)/pdn.sha:       STAMP_INPUTS = flow/settings.tcl flow/pdn.tcl
 $(STAMPS)/place.sha:     STAMP_INPUTS = flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC_FUNC)
+$(STAMPS)/cts.sha:       STAMP_INPUTS = flow/settings.tcl flow/cts.tcl $(SDC_FUNC)
+$(STAMPS)/route.sha:     STAMP_INPUTS = flow/settings.tcl flow/route.tcl $(SDC_FUNC)
+$(STAMPS)/final.sha:     STAMP_INPUTS = flow/settings.tcl flow/final.tcl $(SDC_FUNC)
+$(STAMPS)/gds.sha:       STAMP_INPUTS = flow/gds.py
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -63,6 +68,48 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/2_floorplan.odb $(STAMPS)/place.sha
 
 $(FLOW_OUT)/3_place.def: $(FLOW_OUT)/3_place.odb
 
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha
+	$(call run_stage,flow/cts.tcl,4_cts)
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb $(STAMPS)/route.sha
+	$(call run_stage,flow/route.tcl,5_route)
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb $(STAMPS)/final.sha
+	$(call run_stage,flow/final.tcl,6_final)
+
+$(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
+
+# GDS merge
+# The script runs in a Python with the klayout module, because klayout -zz
+# ends with status 0 on a failed check.
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def $(STAMPS)/gds.sha
+	@echo "layout: flow/gds.py"
+	@FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) DEF=$(abspath $<) GDS=$(abspath $@) \
+	  $(PYTHON_EXE) flow/gds.py > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/6_gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+
+# clock_report STAGE, PARASITICS
+# Each corner is timed in a session of its own, as sign-off does.
+define clock_report
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) CLOCK_STAGE=$(1) PARASITICS=$(2) CORNER=$$corner \
+	  $(PNR) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl \
+	    > $(LOGS)/clock_$(1)_$$corner.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/clock_$(1)_$$corner.log; exit 1; }; \
+	done
+	@cat $(FLOW_OUT)/reports/clock_$(1)_slow.rpt $(FLOW_OUT)/reports/clock_$(1)_fast.rpt > $@
+endef
+
+$(FLOW_OUT)/reports/clock_cts.rpt: $(FLOW_OUT)/4_cts.odb scripts/clock_report.tcl
+	$(call clock_report,4_cts,global)
+
+$(FLOW_OUT)/reports/clock_final.rpt: $(FLOW_OUT)/6_final.odb scripts/clock_report.tcl
+	$(call clock_report,6_final,extracted)
+
 # ----------------------------------------------------------------------------
 # Picture and floorplan check
 # ----------------------------------------------------------------------------
@@ -73,10 +120,21 @@ $(FLOW_OUT)/layout.png: $(FLOW_OUT)/3_place.def scripts/picture.tcl
 	  || { tail -n 30 $(LOGS)/picture.log; exit 1; }
 	@test -s $@
 
-.PHONY: floorplan place picture check-floorplan FORCE
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/6_final.def scripts/picture.tcl
+	@$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui scripts/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/final_picture.log; exit 1; }
+	@test -s $@
+
+.PHONY: floorplan place cts route final gds picture final-picture check-floorplan FORCE
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 place: $(FLOW_OUT)/3_place.odb
+cts: $(FLOW_OUT)/4_cts.odb $(FLOW_OUT)/reports/clock_cts.rpt
+route: $(FLOW_OUT)/5_route.odb
+final: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/clock_final.rpt
+gds: $(FLOW_OUT)/6_final.gds
 picture: $(FLOW_OUT)/layout.png
+final-picture: $(FLOW_OUT)/final.png
 
 check-floorplan: $(FLOW_OUT)/3_place.def
 	@$(FLOW_ENV) FLOORPLAN_DEF=$(FLOW_OUT)/2_1_floorplan.def PLACED_DEF=$(FLOW_OUT)/3_place.def \

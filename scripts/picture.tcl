@@ -20,5 +20,6 @@ set die   [$block getDieArea]
 set dbu   [$block getDefUnits]
 set area  [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area $area -width 1200 $image
 exit
