@@ -164,8 +164,11 @@ where the rate is a fraction of a flit a cycle in steps of 1/65536, from 0 to
 queue's head is granted, else 0. The sum is formed before the minimum, so a
 burst of 1 still allows the full rate. A debit that would take the count below
 zero leaves zero. After a reset the count is zero. A change of rate or burst
-applies from the cycle after the register write; a count above a lowered burst
-falls to it on the next update.
+applies from the cycle after the register write, and a count above a lowered
+burst falls to it on the next update. Because the count is clipped at the
+burst, a burst of 1 delivers the full rate only where the rate divides one
+flit (rate 0.4 at burst 1 delivers one flit in three cycles). A burst of 2 or
+more delivers every rate.
 
 A guaranteed head is eligible while its queue is non-empty, its count holds at
 least one whole token (tokens >= 1.0), and its output has a credit available
@@ -202,8 +205,9 @@ if the queue held two or more flits, the debited count still holds a token,
 and its output passes the credit rule of section 3.5. A flit written in the
 cycle in which its queue's last flit is granted becomes head one cycle later.
 
-Eligibility for the offer register uses the token count, the non-empty flag
-and the slack of the selection cycle, one cycle before the grant. The output
+Eligibility for the offer register uses the token count that the bucket
+will hold in the grant cycle, with this cycle's debit and rate applied, and
+the non-empty flag and slack of the selection cycle. The output
 compares the slack that the offer registers hold. The round-robin pointer of
 every output starts after input 4, so input 0 is served first after reset.
 
