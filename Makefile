@@ -56,3 +56,7 @@ signoff-early: $(BUILD)/flow/3_place.def
 
 .PHONY: ci
 ci: signoff-bench place check-floorplan equiv-place signoff-early
+
+# Feed points of the top level's TopMetal2 straps, generated from the routed database
+signoff/noc_router.power.toml: $(BUILD)/flow/6_final.odb scripts/power_sources.tcl
+	DATABASE=$< OUTPUT=$@ $(PNR) -exit -no_init -threads $(THREADS) scripts/power_sources.tcl

@@ -2,7 +2,7 @@
 # noc_router.toml : sign-off configuration of the base design
 # ----------------------------------------------------------------------------
 
-include = "signoff/noc_router.limits.toml"
+include = ["signoff/noc_router.limits.toml", "signoff/noc_router.power.toml"]
 design  = "design.json"
 
 [files]
@@ -25,3 +25,14 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# Scan, stitched after placement
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# Layout rule decks
+[decks]
+extra_rules = false
