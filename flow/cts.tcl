@@ -21,7 +21,7 @@ set core  [$block getCoreArea]
 
 # The tree builder would balance the SRAMs with their registers. Their clock
 # pins are taken off clk here and hung on earlier taps once the tree stands.
-set sram_clock_net [[$block findBTerm clk] getNet]
+set clock_net [[$block findBTerm clk] getNet]
 set srams_placed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   }
   foreach pin {A_CLK B_CLK} {
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne $sram_clock_net} {
+    if {[$iterm getNet] ne $clock_net} {
       error "[$inst getName]/$pin is not on clk"
     }
     $iterm disconnect
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 set band_y   [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set trunk_x0 [expr {[$core xMin] / double($dbu) + 20.0}]
 set trunk_x1 [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set net      $sram_clock_net
+set net      $clock_net
 set trunk    {}
 for {set stage 0} {$stage < $trunk_stages} {incr stage} {
   set x [expr {$trunk_x0 + $stage * ($trunk_x1 - $trunk_x0) / ($trunk_stages - 1)}]
@@ -212,6 +212,9 @@ foreach tap $taps {
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 
+# The port budgets follow the mean clock arrival, so the constraints are
+# read again now that the tree is timed on global routes.
+read_sdc $sdc_func
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

@@ -164,6 +164,8 @@ set trunk_stages          5
 set root_stages           3
 set cluster_size          8
 set max_skew              0.2
+
+# SRAM clock taps, stage delays at the slow corner
 set sram_clock_buffer     sg13g2_buf_4
 set sram_advance          0.9
 set sram_trunk_buffer     sg13g2_buf_16
@@ -173,6 +175,8 @@ set sram_delay_cell       sg13g2_dlygate4sd3_1
 set sram_delay_cell_delay 0.6
 set sram_stage_buffer     sg13g2_buf_2
 set sram_stage_delay      0.1
+
+# Repair
 set hold_margin           0.1
 set repair_corners        {slow fast}
 
@@ -188,8 +192,9 @@ set route_adjustments     {Metal2 0.45 Metal3 0.45 Metal4 0.10 Metal5 0.15}
 set congestion_iterations 100
 
 # Timing-driven layer choice crowds the critical nets onto the same layers and
-# left single-track overflows that no further round removed, so the final
-# routes are made without it. Setup holds more than 0.5 ns there.
+# left single-track overflows that no further round removed, so the route
+# stage routes without it. Setup still holds +0.13 ns at its last global
+# route and +0.53 ns after extraction.
 set critical_nets         0
 
 set route_setup_limit     -0.1
