@@ -49,7 +49,7 @@ set trunk    {}
 for {set stage 0} {$stage < $trunk_stages} {incr stage} {
   set x [expr {$trunk_x0 + $stage * ($trunk_x1 - $trunk_x0) / ($trunk_stages - 1)}]
   set buffer [insert_buffer -net [$net getName] -buffer_cell $trunk_buffer \
-    -location [list $x $band_y] -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
+    -location [list $x $band_y] -buffer_name clk_trunk_buffer_$stage -net_name clk_trunk_$stage]
   set net [[$buffer findITerm X] getNet]
   lappend trunk $buffer
 }
@@ -58,7 +58,7 @@ for {set stage 0} {$stage < $trunk_stages} {incr stage} {
 # which must reach the east end along the band, can still lead it.
 for {set stage 0} {$stage < $root_stages} {incr stage} {
   set buffer [insert_buffer -net [$net getName] -buffer_cell $trunk_buffer \
-    -location [list $trunk_x1 $band_y] -buffer_name clk_root_$stage -net_name clk_root_$stage]
+    -location [list $trunk_x1 $band_y] -buffer_name clk_root_buffer_$stage -net_name clk_root_$stage]
   set net [[$buffer findITerm X] getNet]
   lappend trunk $buffer
 }
@@ -105,7 +105,7 @@ set east_x1 [expr {[$core xMax] / double($dbu) - $sram_trunk_end}]
 set net [[[lindex $trunk [expr {$trunk_stages - 2}]] findITerm X] getNet]
 for {set stage 1} {$stage <= $sram_trunk_stages} {incr stage} {
   set x [expr {$trunk_x1 + ($stage - 1) * ($east_x1 - $trunk_x1) / ($sram_trunk_stages - 1)}]
-  set buffer [odb::dbInst_create $block [$db findMaster $sram_trunk_buffer] sram_trunk_$stage]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_trunk_buffer] sram_trunk_buffer_$stage]
   set output [odb::dbNet_create $block sram_trunk_$stage]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
@@ -189,7 +189,7 @@ for {set round 0} {$round < 40} {incr round} {
     lassign [$buffer getLocation] x y
     insert_buffer -load_pins [list "[$buffer getName]/A"] -buffer_cell $cell \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name sram_clock_stage -net_name sram_clock_stage
+      -buffer_name sram_clock_delay -net_name sram_clock_stage
     incr added
   }
   detailed_placement
