@@ -25,9 +25,31 @@ for lib in "${libs[@]}"; do
   lib_flags+=(--lib "$lib")
 done
 
+# Ports that scan adds or rewires are taken off both designs
+remove_flags=()
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+  remove_flags+=(--remove-port "$port")
+done
+
 $SYNTH ref --top noc_router "${lib_flags[@]}" -G NUM_CONN="$NUM_CONN" --threads "$THREADS" \
-  --findings "$work/in/ref_findings.txt" -o "$work/in/ref.v" $RTL_FILES
-cp "$netlist" "$work/in/netlist.v"
+  --findings "$work/in/ref_findings.txt" "${remove_flags[@]}" -o "$work/in/ref.v" $RTL_FILES
+
+python3 - "$netlist" "$work/in/netlist.v" ${EQUIV_REMOVE_PORTS:-} <<'PYTHON'
+import re
+import sys
+
+source, target, *ports = sys.argv[1:]
+text = open(source).read()
+for port in ports:
+    declaration = re.compile(r'^\s*output\s+(\[[^\]]*\]\s*)?' + re.escape(port) + r'\s*;', re.M)
+    if not declaration.search(text):
+        sys.exit(f"output {port} not found in {source}")
+    text = declaration.sub(lambda m: ' wire ' + (m.group(1) or '') + port + ';', text, count=1)
+    text = re.sub(r'(module\s+noc_router\s*\()([^;]*?)\)\s*;',
+                  lambda m: m.group(1) + re.sub(r',?\s*\b' + re.escape(port) + r'\b', '', m.group(2)) + ');',
+                  text, count=1, flags=re.S)
+open(target, 'w').write(text)
+PYTHON
 
 hint_line=""
 if [ -n "$hints" ] && [ -d "$hints" ]; then
@@ -49,7 +71,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'cfg_clk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, scan_mode: 0}
 threads: $THREADS
 budget_wall_s: $EQUIV_BUDGET
 report_json: 'report.json'
