@@ -60,3 +60,9 @@ ci: signoff-bench place check-floorplan equiv-place signoff-early
 # Feed points of the top level's TopMetal2 straps, generated from the routed database
 signoff/noc_router.power.toml: $(BUILD)/flow/6_final.odb scripts/power_sources.tcl
 	DATABASE=$< OUTPUT=$@ $(PNR) -exit -no_init -threads $(THREADS) scripts/power_sources.tcl
+
+# Equivalence of the placed netlist, scan held off and its outputs taken off
+.PHONY: equiv-place
+equiv-place: $(BUILD)/flow/3_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/3_place.v EQUIV_HINTS= EQUIV_DIR=$(BUILD)/equiv_place \
+	  EQUIV_REMOVE_PORTS=scan_out

@@ -60,6 +60,7 @@ check_placement -verbose
 
 save_stage 3_place
 write_def $stage_dir/3_place.def
+write_verilog $stage_dir/3_place.v
 
 # ----------------------------------------------------------------------------
 # Timing, slow corner, ideal clocks
