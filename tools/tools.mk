@@ -15,6 +15,7 @@ SIM_POPPY := poppy
 EQUIV     := eqcheck
 
 -include tools/sim.mk
+-include tools/netlist_sim.mk
 
 # ============================================================================
 # Synthesis
