@@ -18,6 +18,7 @@ FORCE:
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include tests/tests.mk
 
 # ============================================================================
 # Late changes

@@ -26,7 +26,7 @@ puts $out "\[power\]"
 set shift 0.0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set columns {}
+  set segments {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} {
@@ -36,20 +36,29 @@ foreach net_name {VDD VSS} {
         continue
       }
       set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      lappend columns [format %.3f $x]
+      lappend segments [list $x [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
     }
   }
-  set columns [lsort -real -unique $columns]
-  if {[llength $columns] == 0} {
+  if {[llength $segments] == 0} {
     error "no TopMetal1 straps on $net_name"
   }
 
+  # A strap may be cut by the macros, so each point must lie on a segment
   set points {}
+  set columns {}
   for {set y [expr {$y0 + $feed_offset + $shift}]} {$y < $y1} {set y [expr {$y + $feed_pitch}]} {
-    foreach x $columns {
-      lappend points [format {["TopMetal1", %s, %.3f]} $x $y]
+    set taken {}
+    foreach segment [lsort -real -index 0 $segments] {
+      lassign $segment x low high
+      if {$y < $low + 1.0 || $y > $high - 1.0 || [format %.3f $x] in $taken} {
+        continue
+      }
+      lappend taken [format %.3f $x]
+      lappend columns [format %.3f $x]
+      lappend points [format {["TopMetal1", %.3f, %.3f]} $x $y]
     }
   }
+  set columns [lsort -unique $columns]
   puts $out "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"
   puts "$net_name: [llength $columns] straps, [llength $points] feed points"
   set shift [expr {$feed_pitch / 2.0}]
