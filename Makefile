@@ -67,3 +67,7 @@ signoff/noc_router.power.toml: $(BUILD)/flow/6_final.odb scripts/power_sources.t
 equiv-place: $(BUILD)/flow/3_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/3_place.v EQUIV_HINTS= EQUIV_DIR=$(BUILD)/equiv_place \
 	  EQUIV_REMOVE_PORTS=scan_out
+
+# Small layout picture of the routed block for the README, generated
+runs/layout.png: $(BUILD)/flow/final.png
+	convert $< -resize 900x -colors 64 PNG8:$@

@@ -121,7 +121,7 @@ $(FLOW_OUT)/layout.png: $(FLOW_OUT)/3_place.def scripts/picture.tcl
 	@test -s $@
 
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/6_final.def scripts/picture.tcl
-	@$(FLOW_ENV) DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	@$(FLOW_ENV) DEF=$< IMAGE=$@ PICTURE_LAYERS=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui scripts/picture.tcl > $(LOGS)/final_picture.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/final_picture.log; exit 1; }
 	@test -s $@

@@ -19,7 +19,14 @@ set block [ord::get_db_block]
 set die   [$block getDieArea]
 set dbu   [$block getDefUnits]
 set area  [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-gui::set_display_controls "Layers/*" visible false
+# Routing layers are shown for a routed design, without the rails and straps
+if {[flow_env PICTURE_LAYERS 0]} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Layers/Metal1" visible false
+  gui::set_display_controls "Layers/TopMetal1" visible false
+} else {
+  gui::set_display_controls "Layers/*" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area $area -width 1200 $image
 exit
