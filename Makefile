@@ -43,7 +43,7 @@ eco1-trial: $(BUILD)/synth/1_synth.v
 # ============================================================================
 
 SIGNOFF_CONFIG := signoff/noc_router.toml
-CI_CHECKS      ?= lock,design,bench
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 # Testbench and its sign-off checks on the RTL
 .PHONY: signoff-bench
@@ -71,3 +71,9 @@ equiv-place: $(BUILD)/flow/3_place.odb
 # Small layout picture of the routed block for the README, generated
 runs/layout.png: $(BUILD)/flow/final.png
 	convert $< -resize 900x -colors 64 PNG8:$@
+
+# Whole build from the RTL to GDS, then sign-off and the project's own checks
+.PHONY: signoff
+signoff: gds final-picture check-floorplan equiv-place
+	$(MAKE) scan-shift xcheck
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

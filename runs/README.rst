@@ -1,0 +1,60 @@
+..
+   ----------------------------------------------------------------------------
+   README.rst : run table of noc_router
+   ----------------------------------------------------------------------------
+
+==========================================
+Runs of noc_router
+==========================================
+
+1 Run table
+===========
+
+Every run that decided something is listed below, with the stage it reached
+and its figures. Slack is the worst setup (WNS, TNS) and hold slack in
+function at the slow corner, or at both corners where the stage has a clock
+tree. Placement and global-route figures rest on wire estimates. Overflow is
+the global router's count of overflowed gcell edges. DRC counts the router's
+own violations up to sign-off, where the kit's deck is run. Area is the
+standard-cell area, or the placed area over the core where a utilisation is
+given.
+
+.. table:: Runs
+
+   =====  ==========================  =========  ========  ========  ========  ========  ========  ====================  =======================
+   no.    stage reached               commit     WNS ns    TNS ns    hold ns   overflow  DRC       area um2              record
+   =====  ==========================  =========  ========  ========  ========  ========  ========  ====================  =======================
+   1      synthesis, NUM_CONN 8       9c663c6    -1.19     ..        ..        ..        ..        955,770               ``synth-size.rst``
+   2      synthesis, NUM_CONN 6       9c663c6    -1.00     ..        ..        ..        ..        795,198               ``synth-size.rst``
+   3      placement, NUM_CONN 8       209ad6b    -0.065    -0.156    ..        384 trk   ..        50%                   ``place-first.rst``
+   4      placement, no setup repair  f41043e    -0.379    -0.641    ..        75 trk    ..        2,262,584             ``place-first.rst``
+   5      placement, setup repair     f41043e    +0.843    0.000     ..        60 trk    ..        2,255,338             ``place-first.rst``
+   6      placement, spread, spares   c57e997    +0.662    0.000     ..        0         ..        2,266,941 (50.7%)     ``route-first.rst``
+   7      detailed route, extracted   09bf599    +0.528    0.000     +0.079    0         0         2,299,437 (51.4%)     ``route-first.rst``
+   8      sign-off, whole             85fc266    +0.635    0.000     +0.099    0         0         1,049,200 cells       ``signoff-first.rst``
+   9      sign-off, whole, recorded   1b7c588    see ``signoff.csv``                                                    ``signoff-first.rst``
+   10     ECO 1 trial synthesis       39c5e68    ..        ..        ..        ..        ..        +1,137                ``eco1-trial.rst``
+   =====  ==========================  =========  ========  ========  ========  ========  ========  ====================  =======================
+
+Synthesis slack is the synthesis tool's own, with ideal clocks and wires by
+fan-out.
+
+2 Records
+=========
+
+.. table:: Run records
+
+   ========================  ==================================================
+   record                    subject
+   ========================  ==================================================
+   ``synth-size.rst``        first synthesis at four sizes, choice of NUM_CONN
+   ``eco1-trial.rst``        trial cell count of backlog promotion
+   ``place-first.rst``       first floorplans and placements
+   ``route-first.rst``       first clock tree, route and GDS
+   ``netlist-checks.rst``    scan shift and reset checks of the routed netlist
+   ``signoff-first.rst``     first whole sign-off runs
+   ========================  ==================================================
+
+``signoff.csv`` holds the main figures of the last recorded sign-off run,
+written by the sign-off command. ``layout.png`` is the routed block, drawn by
+``scripts/picture.tcl`` and reduced by make.
