@@ -36,7 +36,7 @@ run or run record that covers it. Bench runs are named by their plusargs
    R5    A 0.5 ns SRAM clock advance leaves the     medium    The advance is set from the first clock     hold on every SRAM input pin at
          SRAM input hold 0.27 ns short.                       tree at about 0.9 ns at the slow corner.    slow and fast (clock tree record)
    R6    The long edge leaves 201 um for pin        medium    Outline from the synthesized area, at       floorplan check (free edge length),
-         channels against 225 um needed.                     least 225 um of free edge, else the 256x16  global route overflow at placement
+         channels against 225 um needed.                      least 225 um of free edge, else the 256x16  global route overflow at placement
                                                               macros stand upright in the band.
    R7    Backlog promotion costs about 200 cells    medium    Registered full flags and a debit that      trial patch cell count (synthesis
          at 40 queues.                                        stops at zero are in the base.              run record); bench ``r_tests``
@@ -62,13 +62,13 @@ design.
    ====  =========================================  ========  ==========================================  ==================================
    row   failing case                               severity  fix or reason for none                      covered by
    ====  =========================================  ========  ==========================================  ==================================
-   S1    A full best-effort queue closes its        high      Open. One credit wire can't promise a slot  bench ``review`` (measures the
-         input's credit window, so guaranteed                 of a class. Separate classes need a link    blocking time and prints it)
-         connections of that input wait behind                protocol change with the partners.
+   S1    A full best-effort queue closes its        high      Open. One credit wire can't promise a slot  bench ``review`` (guaranteed flits
+         input's credit window, so guaranteed                 of a class. Separate classes need a link    held 323 cycles behind the full
+         connections of that input wait behind                protocol change with the partners.          best-effort queue)
          a busy output.
-   S2    Slack counts from becoming head, so a      medium    Open. Storing each flit's arrival needs     bench ``review`` (measures the
-         burst of flits in one queue leaves far               bits that the 80-bit word lacks (two        departure of an eight-flit burst)
-         later than arrival plus deadline.                    spare bits).
+   S2    Slack counts from becoming head, so a      medium    Open. Storing each flit's arrival needs     bench ``review`` (the last flit of
+         burst of flits in one queue leaves far               bits that the 80-bit word lacks (two        the eight-flit burst leaves 11
+         later than arrival plus deadline.                    spare bits).                                cycles past its deadline)
    S3    A receiver that returns one credit every   medium    A second registered bit per output (more    bench ``review`` (slow receiver,
          three cycles takes offer slots from                  than one credit). An input treats an        other connection keeps rate 0.6)
          other connections of the same input.                 output with one credit as busy while an
@@ -80,4 +80,29 @@ design.
    S5    A route change with flits queued sends     high      A route write is refused while the queue    bench ``review`` and ``regs``
          them to the wrong receiver with a                    or its input pipeline holds a flit. Each
          foreign ID.                                          queue's empty state is readable.
+   ====  =========================================  ========  ==========================================  ==================================
+
+3 Findings of the protocol models
+=================================
+
+The Murphi models of the credit link and the grant loop found the cases
+below. None of them is a fault of the stated rules, but each changed the
+specification.
+
+.. table:: Findings of the protocol models
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix or reason for none                      covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   M1    The next head after a grant could be       high      The next head passes the credit rule too.   ``make model``; bench ``model``
+         offered to an output whose last credit               The RTL does this, and the specification
+         the grant has just spent.                            now says so.
+   M2    A partner reset alone leaves the credit    medium    Partners are reset with the router domain   ``make model``; bench ``model``
+         counts of its link wrong until the next              and never alone (integration notes).
+         router reset.
+   M3    Two heads whose slack has saturated are    low       Open. Needs more than 65,536 cycles         bench ``model`` (credits held for
+         ordered by the tie rule, so the lower                without a credit at one output.             66,000 cycles)
+         input wins every credit.
+   M4    A best-effort head without credit holds    low       Open. The best-effort queue is one FIFO     specification, section 11
+         up every best-effort flit of its input.              by design.
    ====  =========================================  ========  ==========================================  ==================================

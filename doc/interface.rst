@@ -200,15 +200,15 @@ follows.
 
 .. table:: Port budgets
 
-   ==============================  ==========  ==================
-   pins                            clock       input and output delay
-   ==============================  ==========  ==================
-   ``cpu_*``, ``dma_*``            ``clk``     3.0 ns
-   ``sdram_*``, ``flash_*``,       ``clk``     3.75 ns
+   ==============================  ===========  ======================
+   pins                            clock        input and output delay
+   ==============================  ===========  ======================
+   ``cpu_*``, ``dma_*``            ``clk``      3.0 ns
+   ``sdram_*``, ``flash_*``,       ``clk``      3.75 ns
    ``bridge_*``
-   ``cfg_*`` (data)                ``cfg_clk`` 9.0 ns
-   ``scan_in``, ``scan_out``       shift mode  10.0 ns
-   ==============================  ==========  ==================
+   ``cfg_*`` (data)                ``cfg_clk``  9.0 ns
+   ``scan_in``, ``scan_out``       shift mode   10.0 ns
+   ==============================  ===========  ======================
 
 Every flit port is registered directly at the pins: the link register on the
 rx side and the output register on the tx side.

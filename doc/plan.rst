@@ -78,16 +78,16 @@ Every SRAM, clock gate and synchroniser stands behind a wrapper module
 
 .. table:: Units
 
-   =================  ====================  ======  ====================================================
-   unit               module                copies  function
-   =================  ====================  ======  ====================================================
-   input stage        ``rtr_input_stage``   5       link register, ECC check, connection lookup, status
-   queue manager      ``rtr_queue_manager`` 5       three SRAMs, queue pointers, full flags, credit return
-   regulators         ``rtr_regulator``     5       ``NUM_CONN`` token buckets, head slack, queue routes
-   allocator          ``rtr_allocator``     1       per-input offer selection, per-output grant
-   crossbar           ``rtr_crossbar``      1       5x5 selection, output registers, credit counters
-   configuration      ``rtr_config``        1       register port, clock crossing, register bus
-   =================  ====================  ======  ====================================================
+   =================  =====================  ======  ====================================================
+   unit               module                 copies  function
+   =================  =====================  ======  ====================================================
+   input stage        ``rtr_input_stage``    5       link register, ECC check, connection lookup, status
+   queue manager      ``rtr_queue_manager``  5       three SRAMs, queue pointers, full flags, credit return
+   regulators         ``rtr_regulator``      5       ``NUM_CONN`` token buckets, head slack, queue routes
+   allocator          ``rtr_allocator``      1       per-input offer selection, per-output grant
+   crossbar           ``rtr_crossbar``       1       5x5 selection, output registers, credit counters
+   configuration      ``rtr_config``         1       register port, clock crossing, register bus
+   =================  =====================  ======  ====================================================
 
 3.1 Input stage
 ---------------
