@@ -401,6 +401,20 @@ registers lie beside its own pins. The configuration block lies at the west
 end beside its pins. The clock enters on the west edge and runs as a trunk
 along the band to its middle, where a balanced tree starts.
 
+The RTL was frozen at commit de58087. Its synthesized netlist (807,907 um2 of
+standard cells and 1,250,269 um2 of SRAM) gives the outline below, at a
+starting utilisation of 46.00%. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+.. table:: Outline at RTL freeze
+
+   ========  ======================  ================
+   outline   width x height um       area um2
+   ========  ======================  ================
+   die       4,008.48 x 1,145.34     4,591,072
+   core      3,985.44 x 1,122.66     4,474,303
+   ========  ======================  ================
+
 The grid uses Metal5 and TopMetal1. TopMetal1 straps run north to south over
 the block and are its supply pins. Metal5 straps cross the SRAMs to reach
 their Metal4 supply pins. The central band keeps Metal5 free for signals,
