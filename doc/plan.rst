@@ -412,7 +412,7 @@ report, a review or a failing test.
    outline   width x height um       area um2
    ========  ======================  ================
    die       4,008.48 x 1,145.34     4,591,072
-   core      3,985.44 x 1,122.66     4,474,303
+   core      3,985.44 x 1,122.66     4,474,294
    ========  ======================  ================
 
 The grid uses Metal5 and TopMetal1. TopMetal1 straps run north to south over
