@@ -1,0 +1,17 @@
+name,figure,value
+noc_router,bench_cycles,16107
+noc_router,bench_idle_latency_cycles,7
+noc_router,bench_output_payload_mbps,8533.1
+noc_router,cell_area_um2,1.04917e+06
+noc_router,core_area_um2,4.47429e+06
+noc_router,die_area_um2,4.59107e+06
+noc_router,excepted_endpoints,14902
+noc_router,exceptions,30
+noc_router,hold_slack_ns,0.099097
+noc_router,max_delays_ns,7.5
+noc_router,period_ns,7.5
+noc_router,power_mw,113.067
+noc_router,setup_slack_ns,0.635119
+noc_router,synth_cells,49690
+noc_router,timed_endpoints,50818
+noc_router,wire_length_um,5.18567e+06
