@@ -33,7 +33,8 @@ given.
    7      detailed route, extracted   09bf599    +0.528    0.000     +0.079    0         0         2,299,437 (51.4%)     ``route-first.rst``
    8      sign-off, whole             85fc266    +0.635    0.000     +0.099    0         0         1,049,168 cells       ``signoff-first.rst``
    9      sign-off, whole, recorded   1b7c588    +0.635    0.000     +0.099    0         0         1,049,168 cells       ``signoff-first.rst``
-   10     ECO 1 trial synthesis       39c5e68    ..        ..        ..        ..        ..        +1,137                ``eco1-trial.rst``
+   10     ``make signoff``, clean     e6fecb6    +0.635    0.000     +0.099    0         0         1,049,168 cells       ``signoff-first.rst``
+   11     ECO 1 trial synthesis       39c5e68    ..        ..        ..        ..        ..        +1,137                ``eco1-trial.rst``
    =====  ==========================  =========  ========  ========  ========  ========  ========  ====================  =======================
 
 Synthesis slack is the synthesis tool's own, with ideal clocks and wires by

@@ -71,7 +71,20 @@ an SRAM data input (+0.079 ns in the flow, +0.099 ns at sign-off)::
    Endpoint: u_allocator.offer[84]$_DFF_PP0_
                                         0.528   slack (MET)
 
-3 Open items
+3 Rebuild from a clean checkout
+===============================
+
+``make signoff THREADS=8`` was run in a fresh clone of commit e6fecb6, with
+an empty build folder. It rebuilt the netlist, the layout and the GDS, ran
+the floorplan check, the equivalence of the placed netlist, the scan shift
+and the reset check, and then the whole sign-off, in 22 minutes. The routed
+netlist was identical to the one signed off above (SHA-256 8a283f44c56c...),
+and the run ended as before::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN noc_router (not signed off): 28 passed; open: sdc
+
+4 Open items
 ============
 
 Only ``sdc`` is open. Its rows in ``signoff/pending`` are all of one kind:
