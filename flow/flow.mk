@@ -141,3 +141,35 @@ check-floorplan: $(FLOW_OUT)/3_place.def
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR   := $(BUILD)/views
+HANDOFF_DIR := $(BUILD)/handoff
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Each corner's timing view is written in a session of its own
+$(VIEWS_DIR)/noc_router_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(SDC_FUNC)
+	@mkdir -p $(@D) $(LOGS)
+	@$(FLOW_ENV) VIEWS=$(VIEWS_DIR) CORNER=$(firstword $(subst _, ,$*)) \
+	  $(PNR) -exit -no_init -threads $(THREADS) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/views_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/noc_router.lef: $(VIEWS_DIR)/noc_router_slow_1p08V_125C.lib
+
+.PHONY: views handoff
+views: $(VIEWS_DIR)/noc_router.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/noc_router_$(corner).lib)
+
+# GDS, abstract, timing views, netlist, parasitics and constraints of the base
+handoff: views $(FLOW_OUT)/6_final.gds
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_OUT)/6_final.gds $(HANDOFF_DIR)/noc_router.gds
+	cp $(FLOW_OUT)/6_final.v $(HANDOFF_DIR)/noc_router.v
+	cp $(FLOW_OUT)/6_final.spef $(HANDOFF_DIR)/noc_router.spef
+	cp $(FLOW_OUT)/6_final.def $(HANDOFF_DIR)/noc_router.def
+	cp $(VIEWS_DIR)/noc_router.lef $(VIEWS_DIR)/noc_router_*.lib $(HANDOFF_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
