@@ -25,14 +25,11 @@ $(ECO2_RTL) &: $(RTL_FILES) $(ECO1_PATCH) $(ECO2_PATCH)
 	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
 	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $(ECO2_PATCH)
 
-$(ECO2_TB) &: $(TB_FILES) tb/noc_router_tests.svh $(ECO2_TB_PATCH)
+$(ECO2_TB) &: $(TB_FILES) tb/noc_router_tests.svh $(ECO1_TB_PATCH) $(ECO2_TB_PATCH)
 	rm -rf $(ECO2_SRC)/tb
 	mkdir -p $(ECO2_SRC)
-	@# The first change may come without a testbench patch
 	cp -r tb $(ECO2_SRC)/
-	if [ -s $(ECO1_TB_PATCH) ]; then \
-	  patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $(ECO1_TB_PATCH); \
-	fi
+	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $(ECO1_TB_PATCH)
 	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $(ECO2_TB_PATCH)
 
 .PHONY: eco2-sources
@@ -83,3 +80,46 @@ eco2-bench: $(ECO2_BENCH_BIN)
 	done; \
 	grep -h 'FIGURE output_payload_mbps' $(ECO2_BENCH_DIR)/test_workload.log; \
 	exit $$status
+
+# ============================================================================
+# Database change
+# ============================================================================
+
+# The change is made on the routed database of the first late change
+ECO2_START := $(ECO1_DIR)/6_final.odb
+
+$(ECO2_DIR)/6_final.odb: $(ECO2_START) eco/eco2.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@echo "layout: eco/eco2.tcl"
+	@BUILD=$(BUILD) FLOW_OUT=$(ECO2_DIR) ECO_START=$(ECO2_START) SDC=$(SDC_FUNC) NUM_CONN=$(NUM_CONN) \
+	  THREADS=$(THREADS) $(PNR) -exit -no_init -threads $(THREADS) eco/eco2.tcl > $(ECO2_DIR)/eco2.log 2>&1 \
+	  || { tail -n 30 $(ECO2_DIR)/eco2.log; rm -f $@; exit 1; }
+
+$(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v: $(ECO2_DIR)/6_final.odb
+
+$(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_final.def flow/gds.py
+	@echo "layout: flow/gds.py"
+	@FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) DEF=$(abspath $<) GDS=$(abspath $@) \
+	  $(PYTHON_EXE) flow/gds.py > $(ECO2_DIR)/gds.log 2>&1 \
+	  || { tail -n 30 $(ECO2_DIR)/gds.log; rm -f $@; exit 1; }
+
+.PHONY: eco2 eco2-gds
+eco2: $(ECO2_DIR)/6_final.odb
+eco2-gds: $(ECO2_DIR)/6_final.gds
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Routed netlist against the doubly patched RTL, scan held off
+.PHONY: eco2-equiv
+eco2-equiv: $(ECO2_DIR)/6_final.v $(ECO2_RTL)
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO2_DIR)/6_final.v EQUIV_HINTS= EQUIV_DIR=$(ECO2_DIR)/equiv \
+	  EQUIV_REMOVE_PORTS=scan_out RTL_FILES="$(ECO2_RTL)"
+
+ECO2_CONFIG := signoff/noc_router_eco2.toml
+ECO2_CHECKS ?= lock,design,bench,equiv,frozen,slack
+
+.PHONY: eco2-signoff
+eco2-signoff: eco2-sources $(ECO2_DIR)/synth/1_synth.v $(ECO2_DIR)/6_final.gds
+	signoff run $(ECO2_CONFIG) --only $(ECO2_CHECKS) --out $(ECO2_DIR)/signoff -j $(THREADS)

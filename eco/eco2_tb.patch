@@ -8,7 +8,7 @@
  
      // --------------------------------------------------------------------------
      // Input stage
-@@ -104,6 +105,7 @@
+@@ -106,6 +107,7 @@
      // --------------------------------------------------------------------------
      function void clear();
        since_release = 0;
@@ -16,7 +16,7 @@
        for (int p = 0; p < NPORT; p++) begin
          for (int id = 0; id < 16; id++)
            entry[p][id] = '0;
-@@ -201,6 +203,12 @@
+@@ -205,6 +207,12 @@
        return 1;
      endfunction
  
@@ -29,7 +29,7 @@
      // --------------------------------------------------------------------------
      // One clk cycle
      // --------------------------------------------------------------------------
-@@ -248,7 +256,7 @@
+@@ -253,7 +261,7 @@
        for (int o = 0; o < NPORT; o++) begin
          targeted[o] = 0;
          for (int p = 0; p < NPORT; p++)
@@ -38,7 +38,7 @@
              targeted[o] = 1;
          credit_ok[o] = (credit[o] > 1) || (credit[o] > 0 && !targeted[o]);
        end
-@@ -270,7 +278,7 @@
+@@ -275,7 +283,7 @@
              for (int k = 1; k <= NPORT; k++) begin
                int p;
                p = (last_be[o] + k) % NPORT;
@@ -47,7 +47,7 @@
                  winner = p;
              end
          end
-@@ -478,8 +486,10 @@
+@@ -490,8 +498,10 @@
            data = {16'h52A1, 8'd5, 8'(num_conn)};
            return 0;
          end
@@ -59,7 +59,7 @@
          return 1;
        end
        if (port > 4)
-@@ -518,8 +528,12 @@
+@@ -530,8 +540,12 @@
        int field;
        port   = int'(addr[11:9]);
        offset = addr[8:0];
@@ -76,7 +76,7 @@
        if (offset < 9'h010) begin
 --- a/tb/noc_router_tb.sv
 +++ b/tb/noc_router_tb.sv
-@@ -858,11 +858,15 @@
+@@ -877,11 +877,15 @@
        "r_resets":  test_review_resets();
        "review":    test_second_review();
        "ecc":       test_ecc();
@@ -118,7 +118,7 @@
      // Every input reaches every output, guaranteed and best effort
      for (int p = 0; p < ports; p++)
        for (int o = 0; o < ports; o++) begin
-@@ -270,6 +279,7 @@
+@@ -305,6 +314,7 @@
        end
        partner_offset = offset;
        restart();
@@ -126,7 +126,7 @@
        for (int p = 0; p < ports; p++)
          if (held[p] != gsize)
            fail($sformatf("R8 offset %0d: %s partner holds %0d credits", offset, port_name(p), held[p]));
-@@ -936,6 +946,7 @@
+@@ -971,6 +981,7 @@
      // Credit pulse and grant in one cycle
      set_receiver(0, 1, 0, 0);
      restart();
@@ -134,7 +134,7 @@
      connect_guaranteed(1, 0, 0, 0, 1, ONE, 8, 20);
      connect_best_effort(2, 0, 0, 2);
      settle();
-@@ -1004,6 +1015,7 @@
+@@ -1039,6 +1050,7 @@
      longint start;
      quiet_receivers();
      restart();
@@ -142,7 +142,7 @@
      reg_write(12'h000, 32'h3301);
      reg_write(12'h001, 32'h4013);
      for (int f = 0; f < 4; f++)
-@@ -1032,6 +1044,7 @@
+@@ -1067,6 +1079,7 @@
      pool[1]      = 4;
      no_return[1] = 1;
      restart();
@@ -150,7 +150,7 @@
      connect_best_effort(0, 5, 1, 5);
      settle();
      $display("model: dma partner reset alone, outside the specification");
-@@ -1244,3 +1257,85 @@
+@@ -1280,3 +1293,85 @@
      drain();
      $display("random: seed %0d, %0d flits", seed, sent_count[0] + sent_count[1] + sent_count[2] + sent_count[3] + sent_count[4]);
    endtask
