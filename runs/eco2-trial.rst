@@ -98,7 +98,8 @@ now run at the reset value of 2. Cases that count a partner's whole pool or
 run on one or two credits (design review row R8 and three protocol-model
 cases) write the reserve to 0 after their resets.
 
-The runs on the RTL with both changes are listed below.
+The runs on the RTL with both changes, and the testbench patches of both,
+are listed below.
 
 .. table:: Testbench runs with both changes
 
@@ -107,17 +108,13 @@ The runs on the RTL with both changes are listed below.
    ===================  ==========  ==========================================
    workload             pass        8,533.1 Mb/s on the slowest output
    regs                 pass        includes the reserve test
-   r_tests, buckets     fail        backlog promotion sends a full queue
-                                    beyond its token bound, which the model
-                                    does not yet follow
-   other eight runs     pass
+   other ten runs       pass
    ===================  ==========  ==========================================
 
 The full-rate workload runs at the reserve's reset value of 2 and keeps one
 flit a cycle on every output (8,533.1 Mb/s against the target of 8,500),
-because its receivers' 16 credits keep each count well above the reserve. On
-the RTL with the credit reserve alone, all twelve runs pass. The two failing
-runs wait for the model of backlog promotion.
+because its receivers' 16 credits keep each count well above the reserve.
+The same twelve runs also pass on the RTL with the credit reserve alone.
 
 A mutant that compares the count with ``>=`` in place of ``>`` fails the
 reserve test on its first value, on both the flit counts and the cycle-exact
