@@ -19,6 +19,8 @@ FORCE:
 -include model/model.mk
 -include flow/flow.mk
 -include tests/tests.mk
+-include eco/eco1.mk
+-include eco/eco2.mk
 
 # ============================================================================
 # Late changes
