@@ -15,3 +15,20 @@ noc_router,setup_slack_ns,0.635119
 noc_router,synth_cells,49690
 noc_router,timed_endpoints,50818
 noc_router,wire_length_um,5.18567e+06
+noc_router_eco1,bench_cycles,16107
+noc_router_eco1,bench_idle_latency_cycles,7
+noc_router_eco1,bench_output_payload_mbps,8533.1
+noc_router_eco1,cell_area_um2,1.04961e+06
+noc_router_eco1,changed_cells,0
+noc_router_eco1,core_area_um2,4.47429e+06
+noc_router_eco1,die_area_um2,4.59107e+06
+noc_router_eco1,excepted_endpoints,14902
+noc_router_eco1,exceptions,30
+noc_router_eco1,hold_slack_ns,0.099088
+noc_router_eco1,max_delays_ns,7.5
+noc_router_eco1,period_ns,7.5
+noc_router_eco1,power_mw,113.076
+noc_router_eco1,setup_slack_ns,0.525104
+noc_router_eco1,synth_cells,49783
+noc_router_eco1,timed_endpoints,50818
+noc_router_eco1,wire_length_um,5.19531e+06
