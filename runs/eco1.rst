@@ -32,12 +32,10 @@ drawn around the eligibility edge, and looks for the nets that equal a
 queue's eligibility term (``step | ~whole_zero``) or its ready bit, in
 either polarity. A match driven by another match of the same queue (a
 buffered copy) is left out, which leaves one net for each of the 30 queues.
-The first patch on these nets failed equivalence for queue 2 of the CPU
-input, because synthesis had built the granted candidate's copy of the
-term inside an ``a21oi`` from the same two nets as the term gate::
-
-   diagnosis: suspect: _065483_ (sg13g2_a21oi_1) net _024471_, may have to be the complement of the golden's u_allocator.offer[2]
-
+A first trial patch of these nets was not equivalent to the patched RTL.
+The equivalence check pointed at the CPU input's offer register and at
+the ``a21oi`` gate ``_065483_``, in which synthesis had built the granted
+candidate's copy of queue 2's term from the same two nets as the term gate.
 For such a queue the script now patches one input of the term gate, for
 that gate and every gate that reads the same inputs (``_024458_`` to
 ``_066190_`` and ``_065483_``). Before the layout is touched, the script
@@ -114,12 +112,9 @@ The worst path after the change runs, as before, from a regulator's rate
 register through the token sum and a new ``a21o`` to an offer register.
 
 The equivalence check proves the ECO netlist, with scan outputs taken off,
-equal to the patched RTL in 6 s (``make eco1-equiv``)::
-
-   Verdict: EQUIVALENT (exit 0)
-
-The patched testbench passes all twelve runs on the patched RTL
-(``make eco1-bench``). Row R7 gives::
+equal to the patched RTL in 6 s (``make eco1-equiv``), and the sign-off
+equivalence check agrees. The patched testbench passes all twelve runs on
+the patched RTL (``make eco1-bench``). Row R7 gives::
 
    R7: full queue at zero tokens promoted once, bucket at 0 after it, then left at 0.333 flits a cycle
 

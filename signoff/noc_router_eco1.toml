@@ -51,7 +51,7 @@ max    = 150
 [[goal]]
 figure = "changed_cells"
 value  = "cells_moved + cells_resized"
-max    = 1260                     # 2% of 63,007 placed instances
+max    = 1260                     # 2% of 63,022 placed instances
 
 # Netlist structure
 [[allow]]
