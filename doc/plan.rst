@@ -455,6 +455,11 @@ flags, the debit that stops at zero, spare cells in the allocator, regulators,
 crossbar and configuration block, and the reserved register address of the
 credit-reserve field, which reads zero in the base.
 
+Backlog promotion was applied to the routed base as a script on its
+database. It added 32 cells and used 6 spare gates, moved or resized no
+placed cell, and rerouted 171 nets (run record *Backlog promotion on the
+routed block*).
+
 10 Protocol models
 ==================
 

@@ -35,6 +35,7 @@ given.
    9      sign-off, whole, recorded   1b7c588    +0.635    0.000     +0.099    0         0         1,049,168 cells       ``signoff-first.rst``
    10     ``make signoff``, clean     e6fecb6    +0.635    0.000     +0.099    0         0         1,049,168 cells       ``signoff-first.rst``
    11     ECO 1 trial synthesis       39c5e68    ..        ..        ..        ..        ..        +1,137                ``eco1-trial.rst``
+   12     ECO 1, whole sign-off       ee1a90f    +0.525    0.000     +0.099    0         0         1,049,610 cells       ``eco1.rst``
    =====  ==========================  =========  ========  ========  ========  ========  ========  ====================  =======================
 
 Synthesis slack is the synthesis tool's own, with ideal clocks and wires by
@@ -54,6 +55,7 @@ fan-out.
    ``route-first.rst``       first clock tree, route and GDS
    ``netlist-checks.rst``    scan shift and reset checks of the routed netlist
    ``signoff-first.rst``     first whole sign-off runs
+   ``eco1.rst``              backlog promotion on the routed database
    ========================  ==================================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
