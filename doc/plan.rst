@@ -457,8 +457,7 @@ credit-reserve field, which reads zero in the base.
 
 Backlog promotion was applied to the routed base as a script on its
 database. It added 32 cells and used 6 spare gates, moved or resized no
-placed cell, and rerouted 171 nets (run record *Backlog promotion on the
-routed block*).
+placed cell, and rerouted 171 nets (run record *ECO 1, backlog promotion*).
 
 10 Protocol models
 ==================
