@@ -124,11 +124,39 @@ The verdict is SIGNOFF PARTIAL with all six checks passed. An earlier run
 failed bench, on sources copied before backlog promotion had a testbench
 patch, and slack, before the flag buffers moved beside their flops.
 
-4 Open items
+4 Whole sign-off
+================
+
+With no other whole run on the machine, the whole sign-off was run once on
+this database (``signoff run signoff/noc_router_eco2.toml -j 4``, 25 min).
+Its outcome is given below.
+
+.. table:: Whole sign-off of both changes
+
+   ========================  ======  ====================================================
+   check                     result  note
+   ========================  ======  ====================================================
+   29 checks                 pass    among them gatesim, coverage, mutants, crossings,
+                                     ir, drc, lvs, slack and goals (114 cells added,
+                                     none moved or resized)
+   sdc                       fail    the eight items of the base's pending rows
+                                     ``noc_router:sdc:*``, which have no rows under this
+                                     configuration's name
+   record                    error   ``runs/signoff.csv`` had no rows for
+                                     ``noc_router_eco2``
+   rebuilt, levels, faults   n/a     nothing of theirs is listed
+   ========================  ======  ====================================================
+
+The constraints are the base's, so the sdc items are the base's misstated
+limits. The verdict is SIGNOFF FAIL (not signed off) until the pending list
+carries those rows for this configuration and the figures are recorded. The
+power figure is 112.87 mW.
+
+5 Open items
 ============
 
-- The whole sign-off (gate simulation, structure, crossings, layout, decks
-  and drop) has not been run on this database.
+- The locked pending list needs the eight ``sdc`` rows for
+  ``noc_router_eco2``, as it has them for the base and backlog promotion.
 - The testbench patch applies on top of backlog promotion's testbench
   patch, and must be made again if that patch changes.
 - The start database is backlog promotion's as it stood when this change
