@@ -74,8 +74,15 @@ equiv-place: $(BUILD)/flow/3_place.odb
 runs/layout.png: $(BUILD)/flow/final.png
 	convert $< -resize 900x -colors 64 PNG8:$@
 
-# Whole build from the RTL to GDS, then sign-off and the project's own checks
+# Whole build from the RTL to GDS, both late changes included, then sign-off
+# and the project's own checks of every database
 .PHONY: signoff
 signoff: gds final-picture check-floorplan equiv-place
 	$(MAKE) scan-shift xcheck
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) eco1-gds eco1-equiv
+	$(MAKE) scan-shift xcheck GATE_NETLIST=$(BUILD)/eco1/6_final.v GATE_DIR=$(BUILD)/eco1/netlist_checks
+	$(MAKE) eco1-signoff
+	$(MAKE) eco2-gds eco2-equiv
+	$(MAKE) scan-shift xcheck GATE_NETLIST=$(BUILD)/eco2/6_final.v GATE_DIR=$(BUILD)/eco2/netlist_checks
+	$(MAKE) eco2-signoff
