@@ -127,9 +127,10 @@ patch, and slack, before the flag buffers moved beside their flops.
 4 Whole sign-off
 ================
 
-With no other whole run on the machine, the whole sign-off was run once on
-this database (``signoff run signoff/noc_router_eco2.toml -j 4``, 25 min).
-Its outcome is given below.
+With no other whole run on the machine, the whole sign-off was run on this
+database (``signoff run signoff/noc_router_eco2.toml -j 4``, 25 min), and
+again with ``--record`` (21 min), which wrote this configuration's rows into
+``runs/signoff.csv``. The outcome of the first run is given below.
 
 .. table:: Whole sign-off of both changes
 
@@ -148,9 +149,10 @@ Its outcome is given below.
    ========================  ======  ====================================================
 
 The constraints are the base's, so the sdc items are the base's misstated
-limits. The verdict is SIGNOFF FAIL (not signed off) until the pending list
-carries those rows for this configuration and the figures are recorded. The
-power figure is 112.87 mW.
+limits. The second run passed the same 29 checks and recorded the figures,
+and its verdict is SIGNOFF FAIL (not signed off) on sdc alone, until the
+pending list carries those rows for this configuration. The power figure is
+112.87 mW.
 
 5 Open items
 ============

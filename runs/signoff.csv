@@ -32,3 +32,20 @@ noc_router_eco1,setup_slack_ns,0.525104
 noc_router_eco1,synth_cells,49783
 noc_router_eco1,timed_endpoints,50818
 noc_router_eco1,wire_length_um,5.19531e+06
+noc_router_eco2,bench_cycles,16133
+noc_router_eco2,bench_idle_latency_cycles,7
+noc_router_eco2,bench_output_payload_mbps,8533.1
+noc_router_eco2,cell_area_um2,1.05081e+06
+noc_router_eco2,cells_changed,0
+noc_router_eco2,core_area_um2,4.47429e+06
+noc_router_eco2,die_area_um2,4.59107e+06
+noc_router_eco2,excepted_endpoints,14918
+noc_router_eco2,exceptions,30
+noc_router_eco2,hold_slack_ns,0.103085
+noc_router_eco2,max_delays_ns,7.5
+noc_router_eco2,period_ns,7.5
+noc_router_eco2,power_mw,112.872
+noc_router_eco2,setup_slack_ns,0.205414
+noc_router_eco2,synth_cells,49743
+noc_router_eco2,timed_endpoints,50850
+noc_router_eco2,wire_length_um,5.22667e+06
