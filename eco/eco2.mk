@@ -120,6 +120,10 @@ eco2-equiv: $(ECO2_DIR)/6_final.v $(ECO2_RTL)
 ECO2_CONFIG := signoff/noc_router_eco2.toml
 ECO2_CHECKS ?= lock,design,bench,equiv,frozen,slack
 
-.PHONY: eco2-signoff
+# Whole sign-off, and the checks of the change alone between layouts
+.PHONY: eco2-signoff eco2-signoff-partial
 eco2-signoff: eco2-sources $(ECO2_DIR)/synth/1_synth.v $(ECO2_DIR)/6_final.gds
+	signoff run $(ECO2_CONFIG) -j $(THREADS)
+
+eco2-signoff-partial: eco2-sources $(ECO2_DIR)/synth/1_synth.v $(ECO2_DIR)/6_final.gds
 	signoff run $(ECO2_CONFIG) --only $(ECO2_CHECKS) --out $(ECO2_DIR)/signoff -j $(THREADS)

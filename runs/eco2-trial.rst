@@ -33,7 +33,7 @@ flops.
 Both patches were applied to a copy of the RTL and synthesized with the same
 script and constraints as the base, at ``NUM_CONN`` = 6::
 
-   make -f Makefile -f eco/eco2.mk eco2-trial
+   make eco2-trial
 
 The reference is the trial netlist of backlog promotion alone, which is the
 design that the change patches. The counts of both netlists are given below.

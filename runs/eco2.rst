@@ -12,7 +12,7 @@ Second late change on the routed database
 
 The best-effort credit reserve was made on the routed database of backlog
 promotion (``build/noc_router/eco1/6_final.odb``) by ``eco/eco2.tcl``, run
-as ``make -f Makefile -f eco/eco2.mk eco2 THREADS=8``. The logic is the RTL
+as ``make eco2 THREADS=8``. The logic is the RTL
 patch ``eco/eco2_credit_reserve.patch`` mapped by hand, because no tool
 computes a functional patch and the grant logic reaches nearly every
 register, so cones copied from a new synthesis would not fit the limit.
@@ -98,12 +98,12 @@ names. The removed cells are 28 tie cells of the used spares and the eight
 spare flops under their old names. Fourteen spares were used: the eight
 flops, three muxes and three inverters.
 
-The routed netlist is equivalent to the RTL with both patches (``make -f
-Makefile -f eco/eco2.mk eco2-equiv``, exit 0 in 5 s). The same netlist
+The routed netlist is equivalent to the RTL with both patches (``make
+eco2-equiv``, exit 0 in 5 s). The same netlist
 against the RTL without the credit reserve gives exit 1, which shows that
 the check sees the change.
 
-The partial sign-off (``make -f Makefile -f eco/eco2.mk eco2-signoff``, with
+The partial sign-off (``make eco2-signoff-partial``, with
 ``lock,design,bench,equiv,frozen,slack``) is recorded in the table below.
 
 .. table:: Partial sign-off of both changes
@@ -128,8 +128,7 @@ patch, and slack, before the flag buffers moved beside their flops.
 ================
 
 With no other whole run on the machine, the whole sign-off was run on this
-database (``signoff run signoff/noc_router_eco2.toml -j 4``, 25 min), and
-again with ``--record`` (21 min), which wrote this configuration's rows into
+database (``make eco2-signoff``, 25 min at 4 threads), and again with ``--record`` (21 min), which wrote this configuration's rows into
 ``runs/signoff.csv``. The outcome of the first run is given below.
 
 .. table:: Whole sign-off of both changes
