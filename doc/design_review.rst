@@ -106,3 +106,24 @@ specification.
    M4    A best-effort head without credit holds    low       Open. The best-effort queue is one FIFO     specification, section 11
          up every best-effort flit of its input.              by design.
    ====  =========================================  ========  ==========================================  ==================================
+
+4 Late changes
+==============
+
+The credit reserve changes the grant of every output, so its rule was
+worked through the grant loop before it was applied.
+
+.. table:: Findings on the late changes
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix or reason for none                      covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   L1    A reserve compared with the value about    medium    The flag compares with the reserve that     ECO 2 sign-off, slack (+0.205 ns)
+         to be written puts the register write on             the register holds, so a write applies one
+         the grant path and misses setup by                   cycle later, before ``cfg_ack`` rises.
+         1.73 ns on the routed database.
+   L2    A best-effort head refused for the         medium    The reserve is applied at the grant only.   ECO 2 bench ``regs`` (best effort
+         reserve at offer selection could hold an             An input offers best effort only when no    held at and below the reserve,
+         offer slot, or count as targeting the                guaranteed head is eligible, and a          guaranteed flits spend it)
+         output and hold back other inputs.                   refused offer does not count as targeting.
+   ====  =========================================  ========  ==========================================  ==================================

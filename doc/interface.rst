@@ -147,6 +147,18 @@ q at or above ``NUM_CONN``, and every offset not listed, are unmapped.
    0x001   rw      0           reserved for the best-effort credit reserve; reads 0, a write is accepted and ignored
    ======  ======  ==========  ============================================================
 
+With the second late change (the best-effort credit reserve) applied, global
+register 0x001 becomes the reserve itself.
+
+.. table:: Global register 0x001 with the credit reserve
+
+   ======  ======  ==========  ============================================================
+   offset  access  reset       fields
+   ======  ======  ==========  ============================================================
+   0x001   rw      2           [2:0] best-effort credit reserve: an output sends best-effort
+                               flits only while its credit count is above this value
+   ======  ======  ==========  ============================================================
+
 3.3 Refused writes
 ------------------
 
@@ -193,6 +205,8 @@ follows.
                                                        synchronised before the reset may complete, with whole data
    register access and register-port reset             the access is aborted; a write that has reached the ``clk``
                                                        side completes there
+   credit reserve written while best-effort flits      a grant from the second cycle after the write uses the new
+   wait (with the second late change)                  value, and a grant in the cycle between uses the old one
    ==================================================  ===============================================================
 
 5 Timing at the pins

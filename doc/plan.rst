@@ -455,9 +455,31 @@ flags, the debit that stops at zero, spare cells in the allocator, regulators,
 crossbar and configuration block, and the reserved register address of the
 credit-reserve field, which reads zero in the base.
 
+The best-effort credit reserve leaves each output a reserve of credits for
+guaranteed flits. The reserve is the value of register 0xE01 (bits 2 to 0,
+reset value 2). In every cycle the crossbar registers, for each output, a
+flag that is set when the output's count after this cycle's updates is above
+the reserve as the register holds it in this cycle. An output takes a
+best-effort offer into its grant only while its flag is set, so it grants a
+best-effort flit only while its count is above the reserve of the cycle
+before. A best-effort offer to an output whose flag is clear is treated as
+absent. It is not granted, does not move the round-robin pointer, and does
+not count as targeting that output in the credit rule of section 3.5.
+Guaranteed offers are granted down to the last credit as before. The offer
+selection does not use the reserve, because an input offers its best-effort
+head only when it has no eligible guaranteed head and selects again in every
+cycle, so a refused head takes no offer slot that a guaranteed head could
+use. With a reserve of 0 the router behaves as without it. A write of the
+reserve applies to grants from the second cycle after its register-bus
+cycle, which is before ``cfg_ack`` rises.
+
 Backlog promotion was applied to the routed base as a script on its
 database. It added 32 cells and used 6 spare gates, moved or resized no
 placed cell, and rerouted 171 nets (run record *ECO 1, backlog promotion*).
+The credit reserve was then applied to that database. It added 114 cells,
+among them 8 spare flops on their existing clock leaves and chains, moved or
+resized no placed cell, and rerouted 303 nets. One AND level is added at the
+grant, and setup slack at sign-off falls from +0.525 ns to +0.205 ns.
 
 10 Protocol models
 ==================

@@ -36,6 +36,8 @@ given.
    10     ``make signoff``, clean     e6fecb6    +0.635    0.000     +0.099    0         0         1,049,168 cells       ``signoff-first.rst``
    11     ECO 1 trial synthesis       39c5e68    ..        ..        ..        ..        ..        +1,137                ``eco1-trial.rst``
    12     ECO 1, whole sign-off       ee1a90f    +0.525    0.000     +0.099    0         0         1,049,610 cells       ``eco1.rst``
+   13     ECO 2 trial synthesis       abaf2a8    ..        ..        ..        ..        ..        ..                    ``eco2-trial.rst``
+   14     ECO 2, whole sign-off       e461925    +0.205    0.000     +0.103    0         0         1,050,810 cells       ``eco2.rst``
    =====  ==========================  =========  ========  ========  ========  ========  ========  ====================  =======================
 
 Synthesis slack is the synthesis tool's own, with ideal clocks and wires by
@@ -56,6 +58,8 @@ fan-out.
    ``netlist-checks.rst``    scan shift and reset checks of the routed netlist
    ``signoff-first.rst``     first whole sign-off runs
    ``eco1.rst``              backlog promotion on the routed database
+   ``eco2-trial.rst``        trial cell count of the credit reserve
+   ``eco2.rst``              credit reserve on the database of backlog promotion
    ========================  ==================================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run,
