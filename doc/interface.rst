@@ -36,17 +36,20 @@ router and ``tx`` the direction out of it. Every signal is synchronous to
 
 A sender may assert ``P_rx_valid`` only while it holds a credit, and spends one
 credit for each flit. Fields other than valid are don't-care while valid is
-low. The router starts returning credits on ``P_rx_credit`` four cycles after
-its synchronised reset ends, and returns at most one a cycle. It returns
+low. The router domain leaves reset at the second rising ``clk`` edge after
+``rst_n`` rises (K2). ``P_rx_valid`` is first sampled at K3, and a valid
+before that is ignored. The first credit pulse is on ``P_rx_credit`` from K6
+to K7, and the router returns at most one credit a cycle. It returns
 credits only while the credits held upstream plus its own flits in flight stay
 within the smallest free space among that input's queues, so a credited flit
 is never dropped.
 
 On ``P_tx_*`` the router sends a flit only while it holds a credit from the
 receiver. Its credit counter for each output starts at zero after reset and
-counts the receiver's pulses, so the receiver's pool size needs no setting in
-the router. The receiver must start returning credits four cycles after its
-own reset ends, and must be reset with the router domain.
+counts the receiver's pulses from the one sampled at K3, so the receiver's
+pool size needs no setting in the router. The receiver must start returning
+credits four cycles after its own reset ends, and must be reset with the
+router domain.
 
 Flits of one connection leave in the order in which they arrived. Flits of
 different connections may interleave on an output. Connection IDs are local to
@@ -91,7 +94,20 @@ The register port uses a four-phase handshake on ``cfg_clk``. The user raises
 holds all four until ``cfg_ack`` rises. The router raises ``cfg_ack`` with
 ``cfg_rdata`` and ``cfg_error`` valid. The user then lowers ``cfg_req``, and
 the router lowers ``cfg_ack``. The next request may start once ``cfg_ack`` is
-low. An access takes about ten ``cfg_clk`` cycles.
+low. The ``cfg_clk`` edge that takes a request is the first rising edge at
+which ``cfg_req`` is high while the port is idle. ``cfg_ack`` then rises at the
+third rising ``cfg_clk`` edge after the fifth rising ``clk`` edge that follows
+the taking edge, so a read or write takes about six ``cfg_clk`` cycles, and
+about ten with the return to zero.
+
+After a reset the port first takes a request at edge D3 of the
+specification's reset timing (section 5.2), counted as follows. The
+register-port domain leaves reset at the second rising ``cfg_clk`` edge after
+``cfg_rst_n`` rises (C2), and the router domain at the second rising ``clk``
+edge after ``rst_n`` rises (K2). D1 is the first rising ``cfg_clk`` edge after
+both, and the request is taken two ``cfg_clk`` edges later, at D3. For a
+register-port reset alone D3 is C5. A request raised during a reset, or in the
+first cycle after it, and held, is taken at D3 and acknowledged as above.
 
 ``cfg_error`` is set for an unmapped address, a write to a read-only
 register, and a write whose value is refused. A refused write changes

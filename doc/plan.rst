@@ -13,7 +13,9 @@ Calvert-RTR guaranteed-service router
 ``noc_router`` is the guaranteed-service network-on-chip router at the centre
 of the safety controller's interconnect. It is built in IHP SG13G2 and runs at
 133.33 MHz (7.5 ns). It is hardened as one flat level with top module
-``noc_router``. About 30,000 standard cells and 15 two-port SRAMs are planned.
+``noc_router``. It holds 47,597 logic cells at ``NUM_CONN`` = 6 (synthesis of
+the frozen RTL) and 15 two-port SRAMs. The first estimate of about 30,000
+standard cells is missed at every accepted size, as section 2 explains.
 
 The router joins five credit-based flit links. A flit is 78 bits: 64 data
 bits, 8 SEC-DED check bits, a 4-bit connection ID and a 2-bit flit type. Flits
@@ -65,10 +67,15 @@ guaranteed queue floor(192 / ``NUM_CONN``) slots.
    ==========  =====================  ==================
 
 ``NUM_CONN`` was set at the first synthesis to the value that comes nearest
-30,000 logic cells. Every value from 6 to 12 came out above it, at about
-5,600 logic cells a connection, so ``NUM_CONN`` is 6 (47,061 logic cells,
-run record *First synthesis and size of noc_router*). Each guaranteed queue
-then holds 32 slots. Figures below that depend on the size are given for 6.
+the estimate of 30,000 logic cells. Every value from 6 to 12 came out above
+it, at about 5,600 logic cells a connection, so ``NUM_CONN`` is 6 (47,061
+logic cells, run record *First synthesis and size of noc_router*). The
+estimate is missed at every accepted size because each connection needs its
+own token bucket, deadline and slack registers and a share of every output's
+earliest-deadline comparison, and the crossbar, queues and link stages are
+fixed at five ports of 78 bits. The planned size is therefore the measured
+one, 47,597 logic cells at the frozen RTL. Each guaranteed queue holds 32
+slots. Figures below that depend on the size are given for 6.
 
 3 Units
 =======
@@ -340,8 +347,41 @@ ended, ``cfg_ack`` stays low.
 A register-port reset (``cfg_rst_n``) alone aborts the access in progress
 without writing any configuration register that the access had not already
 written, clears ``cfg_ack``, ``cfg_rdata`` and ``cfg_error``, and leaves flit
-traffic running. After it ends, the port serves the next request once the
-``clk`` side has seen the aborted request withdrawn.
+traffic running. The ``clk`` side sees the aborted request withdrawn within
+the minimum reset length, so the port is idle on both sides when the reset
+ends.
+
+The first transfer after a reset is given in edges of each clock. K1, K2 and
+so on are the rising ``clk`` edges after ``rst_n`` rises, and C1, C2 and so on
+the rising ``cfg_clk`` edges after ``cfg_rst_n`` rises. Each synchroniser
+releases its domain at its second edge (K2, C2). D1 is the first rising
+``cfg_clk`` edge after K2 at which the register-port domain is out of reset
+(after C2), so D1 is C3 for a register-port reset alone. A reset that rises
+inside the recovery window of its first edge may be released one edge later,
+which moves that domain's edges by one.
+
+.. table:: First transfer after a reset
+
+   ==================  ===========================================  ================================================
+   port                first transfer                               earlier request
+   ==================  ===========================================  ================================================
+   ``P_rx`` flits      ``P_rx_valid`` is first sampled at K3. The   a valid at K2 or before is ignored, neither
+                       first credit pulse is on ``P_rx_credit``     written nor counted; a valid from K3 without a
+                       from K6 to K7, so a sender that registers    credit breaks the credit rule (section 3.2)
+                       the pulse at K7 sends its first flit to be
+                       sampled at K8
+   ``P_tx_credit``     the first pulse counted is the one sampled   a pulse sampled at K2 or before is lost
+                       at K3
+   ``P_tx`` flits      a flit can leave once a pulse has been       none, the queues are empty
+                       counted and a flit has passed the pipeline
+   register port       a request is first taken at D3, and the      a request raised during either reset and held
+                       access then runs as in the interface         is taken at D3; one already acknowledged before
+                       specification, section 3.1                   a router reset is not taken again
+   ==================  ===========================================  ================================================
+
+A register-port reset alone leaves the flit ports running, so only the
+register port's row applies to it, with D3 equal to C5. With both resets,
+D1 follows the later of the two releases.
 
 .. table:: Minimum reset lengths
 

@@ -129,8 +129,10 @@ an empty bucket after it and no further grant until the rate returns.
 
 The whole sign-off ran twice on 8 cores. The first run, with ``--record``,
 wrote the ECO's rows of ``signoff.csv`` and failed only in ``sdc``, on the
-eight limit rows that the base lists in ``signoff/pending``. Those rows were
-then listed under the ECO's name, and the second run took 15 minutes::
+eight limit rows that the base then listed in ``signoff/pending``. Those rows
+were then listed under the ECO's name, and the second run took 15 minutes.
+The limits were later corrected and every such row removed (run record
+*Sign-off at every level*)::
 
    signoff run signoff/noc_router_eco1.toml -j 8
 

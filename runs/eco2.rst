@@ -147,8 +147,9 @@ database (``make eco2-signoff``, 25 min at 4 threads), and again with ``--record
    rebuilt, levels, faults   n/a     nothing of theirs is listed
    ========================  ======  ====================================================
 
-The constraints are the base's, so the sdc items are the base's misstated
-limits. The second run passed the same 29 checks and recorded the figures,
+The constraints are the base's, so the sdc items were the base's, open
+against the limits as they then stood; the limits were later corrected and
+the rows removed (run record *Sign-off at every level*). The second run passed the same 29 checks and recorded the figures,
 and its verdict is SIGNOFF FAIL (not signed off) on sdc alone, until the
 pending list carries those rows for this configuration. The power figure is
 112.87 mW.
@@ -156,8 +157,8 @@ pending list carries those rows for this configuration. The power figure is
 5 Open items
 ============
 
-- The locked pending list needs the eight ``sdc`` rows for
-  ``noc_router_eco2``, as it has them for the base and backlog promotion.
+- The eight ``sdc`` items, open when this record was written, were closed by
+  the corrected limits (run record *Sign-off at every level*).
 - The testbench patch applies on top of backlog promotion's testbench
   patch, and must be made again if that patch changes.
 - The start database is backlog promotion's as it stood when this change

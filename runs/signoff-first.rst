@@ -87,12 +87,14 @@ and the run ended as before::
 4 Open items
 ============
 
-Only ``sdc`` is open. Its rows in ``signoff/pending`` are all of one kind:
-the specification's limits give the flit and register-port budgets for
-function only, the chain-port budgets for shift only, and no driver for the
-clock and reset inputs, while the check wants each input and output of every
-mode to match an entry. The constraints apply the budgets of the
-requirements in both modes. Nothing else was left unchecked by the command.
+Only ``sdc`` was open in these runs. Its rows in ``signoff/pending`` were all
+of one kind: the specification's limits then gave the flit and register-port
+budgets for function only, the chain-port budgets for shift only, and no
+driver for the clock and reset inputs, while the check wants each input and
+output of every mode to match an entry. The constraints apply the budgets of
+the requirements in both modes. The limits were later corrected to give every
+one of these entries, the rows were removed, and the same constraints pass
+``sdc`` (run record *Sign-off at every level*). Nothing else was left unchecked by the command.
 The project's own scripts (scan shift, four-state reset check, floorplan and
 scan check, clock report) ran separately (``netlist-checks.rst``,
 ``route-first.rst``).
