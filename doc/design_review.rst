@@ -53,19 +53,22 @@ run or run record that covers it. Bench runs are named by their plusargs
 2 Second review of the plan
 ===========================
 
-A second review worked five further cases through the plan. Two of them are
-limits of the link protocol and of the slot budget and stay open in the base
-design.
+A second review worked five further cases through the plan. S1 is answered by
+rules for the senders on each link (section 3), and S2, a limit of the slot
+budget, stays open.
 
 .. table:: Findings of the second review
 
    ====  =========================================  ========  ==========================================  ==================================
    row   failing case                               severity  fix or reason for none                      covered by
    ====  =========================================  ========  ==========================================  ==================================
-   S1    A full best-effort queue closes its        high      Open. One credit wire can't promise a slot  bench ``review`` (guaranteed flits
-         input's credit window, so guaranteed                 of a class. Separate classes need a link    held 323 cycles behind the full
-         connections of that input wait behind                protocol change with the partners.          best-effort queue)
-         a busy output.
+   S1    A full best-effort queue closes its        high      Answered by the link rules. Every sender    bench ``sender`` (compliant CPU
+         input's credit window, so guaranteed                 keeps K = 7 credits back from best effort,  sender, guaranteed rates adding to
+         connections of that input wait behind                so a best-effort backlog takes the window   1.0, flash connection keeps its
+         a busy output.                                       down to K only. The router is unchanged.    rate (figure: bench run pending)
+                                                                                                          behind the busy SDRAM output) and
+                                                                                                          ``review`` (a sender that breaks the
+                                                                                                          rule stalls only its own input)
    S2    Slack counts from becoming head, so a      medium    Open. Storing each flit's arrival needs     bench ``review`` (the last flit of
          burst of flits in one queue leaves far               bits that the 80-bit word lacks (two        the eight-flit burst leaves 11
          later than arrival plus deadline.                    spare bits).                                cycles past its deadline)
@@ -82,7 +85,55 @@ design.
          foreign ID.                                          queue's empty state is readable.
    ====  =========================================  ========  ==========================================  ==================================
 
-3 Findings of the protocol models
+3 Review of the best-effort reserve at the sender
+=================================================
+
+Row S1 is answered by rules for every sender into the router: best-effort
+flits only while the sender holds more than K credits, guaranteed flits down
+to the last credit. The change was reviewed in the same way. The central case
+held: a compliant sender behind a blocked best-effort queue settles at K
+credits with K free best-effort slots, and its guaranteed flits get each
+credit back after their write. Start-up and a sender that breaks the rules
+behave as stated. Five faults were shown, and the specification was fixed or
+now lists the case.
+
+.. table:: Findings on the reserve at the sender
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix or reason for none                      covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   C1    With queues of 32 and K = 7, the flash     high      Open for a stalled receiver, which needs a  bench ``sender`` (compliant sender,
+         receiver returns no credit for 500                   credit for each queue. Senders shape each   flash receiver stalled, what the
+         cycles while the CPU sends to flash at               guaranteed connection to its rate and a     other CPU connections get)
+         rate 0.25. The flash queue is full after             burst of at most the queue size less K
+         128 cycles, the window is zero and the               (25), and the specification, section 11,
+         CPU's connection to SDRAM stalls, with a             lists the case.                             (figure: bench run pending)
+         compliant sender too.
+   C2    The sender's single FIFO holds a           high      Rule: a guaranteed flit never waits behind  bench ``sender`` (one mixed issue
+         best-effort head that needs K + 1                    a best-effort flit at the sender.           order, so the S1 case fails if a
+         credits, and the guaranteed flits behind                                                         guaranteed flit waits)
+         it wait with K credits unused.
+   C3    Software programs CPU ID 4 as best         medium    Rule: the sender classes each flit by the   bench ``regs`` (class-changing entry
+         effort while the sender treats it as                 router's table entry, both programmed from  writes accepted and read back)
+         guaranteed. Its flits take the last                  one table, and a class changes only with
+         credits and fill the best-effort queue,              the connection stopped and its queue
+         as in S1. A class change in traffic does             empty. The router does not refuse a class
+         the same for a while.                                write, because it keeps no count of
+                                                              queued flits by connection.
+   C4    Router A feeds router B, whose             medium    Open. The rules are for senders into the    none, a limit stated in the
+         best-effort queue is blocked. A's output             router, and its own outputs don't meet      specification, section 11, and the
+         loop is 10 cycles and its reserve field              them towards another router. Cascading      integration notes
+         is at most 7 (reset 2), so A's guaranteed            needs a wider reserve field.
+         flits get 2 flits in 10 cycles (7 at a
+         reserve of 7).
+   C5    K of about 6 is one short. The credit      low       The pipeline table carries the return       bench ``sender`` (guaranteed rates
+         loop is 7 cycles (pulse in cycle 4,                  cycle, a credit is returned in every cycle  adding to 1.0)
+         partner's flit on the pins in 7), so                 that the rule allows, and the least K is
+         with K = 6 guaranteed rates adding to                derived as 7 (specification, section
+         more than 0.86 are missed.                           4.2).
+   ====  =========================================  ========  ==========================================  ==================================
+
+4 Findings of the protocol models
 =================================
 
 The Murphi models of the credit link and the grant loop found the cases
@@ -107,7 +158,7 @@ specification.
          up every best-effort flit of its input.              by design.
    ====  =========================================  ========  ==========================================  ==================================
 
-4 Late changes
+5 Late changes
 ==============
 
 The credit reserve changes the grant of every output, so its rule was

@@ -10,28 +10,81 @@ Calvert-RTR integration notes
 1 Placement in the chip
 =======================
 
-``noc_router`` is a hard block with one flat level. Its outline is a 3.5:1
-rectangle, and it is meant for the strip between the CPU cluster and the
-peripheral subsystem. The CPU and DMA ports are on the north long edge, the
-SDRAM, flash and bridge ports on the south long edge, and the clocks, resets,
-register port and scan pins on the west edge. No pin is on the east edge.
+``noc_router`` is a hard block with one flat level, 4,008.48 by 1,145.34 um.
+It is meant for the strip between the CPU cluster and the peripheral
+subsystem. The CPU and DMA ports are on the north long edge, the SDRAM, flash
+and bridge ports on the south long edge, and the clocks, resets, register
+port and scan pins on the west edge. No pin is on the east edge.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-grid. Its supply pins are the TopMetal1 straps (``VDD`` and ``VSS``), which
-run north to south over the whole block. The top level owns TopMetal2 and must
-join every TopMetal1 strap from TopMetal2 straps. The static drop of 3% a
-rail is the block's own share, measured with the feed points listed in the
-sign-off configuration. A drop in the top level's TopMetal2 adds to it.
+grid. TopMetal2 belongs to the top level, and the block has no shape on it.
 
-2 Link partners
+2 Power
+=======
+
+The block's supply pins are its TopMetal1 straps, 4 um wide, which run north
+to south over the whole block. The straps of each net lie 60 um apart,
+``VDD`` from x = 31.52 um and ``VSS`` from x = 61.52 um, and a few shorter
+ones are added near the east end. The top level must join them from
+TopMetal2 straps that run east to west.
+
+The static drop was measured with the feed model below, which
+``scripts/power_sources.tcl`` writes from the routed database into
+``signoff/noc_router.power.toml``.
+
+- Each net has one TopMetal2 strap every 100 um. The first ``VDD`` strap lies
+  25 um north of the core's south edge (y = 36.34 um), and each ``VSS`` strap
+  half a pitch (50 um) north of a ``VDD`` strap, so each net has 11 straps.
+- A feed point lies at each crossing of a TopMetal2 strap with a TopMetal1
+  strap of its net, 745 for ``VDD`` and 738 for ``VSS``. A crossing where the
+  macros cut a TopMetal1 strap short gets none.
+- Each feed point is an ideal source at 1.20 V or 0 V.
+
+The drop of each database, at its own workload power of about 113 mW, is
+given below.
+
+.. table:: Static drop of the block
+
+   ======================  ==================  ==================  ==============================================
+   database                ``VDD``             ``VSS``             run
+   ======================  ==================  ==================  ==============================================
+   base                    0.054% (0.652 mV)   0.063% (0.755 mV)   whole sign-off of noc_router, runs/signoff.csv
+   backlog promotion       0.054% (0.652 mV)   0.063% (0.755 mV)   whole sign-off of noc_router_eco1,
+                                                                   runs/signoff.csv
+   both late changes       0.054% (0.652 mV)   0.063% (0.753 mV)   whole sign-off of noc_router_eco2,
+                                                                   runs/signoff.csv
+   ======================  ==================  ==================  ==============================================
+
+The limit of 3% a rail (36 mV at 1.20 V) covers the whole path from the
+supply to the cells, and the drops of the two levels add. The top level's
+TopMetal2 and everything above it may therefore drop at most 35.3 mV on
+``VDD`` and 35.2 mV on ``VSS`` (2.95% and 2.94%), measured at every feed
+point of the model. A top-level grid with a wider pitch, or with straps at
+other places, changes the block's own drop, which must then be measured again
+with the top level's points. The pitch and offset are set at the head of the
+script.
+
+3 Link partners
 ===============
 
-Every partner of a flit port must follow these rules.
+Every partner of a flit port must follow the rules below. The rules for a
+sender are given in full in the *Calvert-RTR interface specification*,
+section 1.
 
 - The partner is reset with the router domain (``rst_n``) and never alone.
   It may leave reset one cycle before or after the router.
 - A sender asserts ``P_rx_valid`` only while it holds a credit from the
   router. It starts with no credit.
+- A sender keeps K = 7 credits back from best effort. It sends a best-effort
+  flit only while it holds more than 7 credits, and guaranteed flits down to
+  its last credit.
+- A guaranteed flit never waits behind a best-effort flit at the sender.
+- A sender classes each flit by the router's connection table entry for its
+  ID. Software programs the router's table and the sender's classes from one
+  table (section 5).
+- A sender shapes each guaranteed connection to the rate and burst programmed
+  in the router, and software keeps that burst at 25 flits or fewer (the
+  guaranteed queue of 32 less K).
 - A receiver returns one pulse on ``P_tx_credit`` for each free slot of its
   own pool. It starts returning them four cycles after its own reset ends, so
   that the router, whose reset may end a cycle earlier or later, loses no
@@ -41,33 +94,104 @@ Every partner of a flit port must follow these rules.
 - A receiver separates interleaved flits by connection ID. The flit type is
   carried unchanged and never read by the router.
 
-Flit ports are registered at the pins on both sides, with the budgets of the
-*Calvert-RTR interface specification*, section 5. The partner of each port
-must meet the remaining part of the period in its own logic and wiring.
+K covers the credit loop. The router returns the credit of a flit that is on
+its rx pins in cycle 0 as a pulse on ``P_rx_credit`` in cycle 4. A partner
+with registers at its pins counts the pulse in cycle 5, selects its next flit
+in cycle 6 and drives it onto the pins in cycle 7, so each credit carries one
+flit every 7 cycles (the specification, section 4.2). A partner
+that takes more than three cycles from the pulse on its pins to its next flit
+on them needs a larger K, 4 plus its own cycles.
 
-3 Clocks and resets
+With these rules a best-effort backlog takes an input's credit window down to
+K and no lower, so the guaranteed connections of that input keep their rates.
+A sender that breaks the rules stalls only its own input. Two limits stay
+open (the specification, section 11):
+
+- A guaranteed queue fills when its receiver returns no credit for longer
+  than the queue takes to fill, and then the window of its input closes and
+  the input's other connections stall too.
+- The router's own outputs do not meet the sender rule towards another
+  ``noc_router``, because that loop is 10 cycles and the credit reserve of
+  the second late change is at most 7. A chip that cascades two routers needs
+  a wider reserve.
+
+Flit ports are registered at the pins on both sides, with the budgets of the
+interface specification, section 5. The partner of each port must meet the
+remaining part of the period in its own logic and wiring.
+
+4 Clocks and resets
 ===================
 
 ``clk`` (133.33 MHz) must be the SDRAM controller's core clock, so that memory
 traffic crosses no clock domain. ``cfg_clk`` (50 MHz) is asynchronous to it.
 Both enter on the west edge. In scan shift both run at 25 MHz.
 
+The top level balances the clock of each partner's port registers against the
+block's insertion delay, the mean arrival at the block's registers from its
+clock pin. The port skew is the spread of that arrival over the 808
+flit-port registers of ``clk`` and the 67 register-port registers of
+``cfg_clk``. Both are given below for each corner, from the whole sign-off of
+each database (runs/signoff.csv). Shift mode uses the same tree and has the
+same figures.
+
+.. table:: Clock insertion delay and port skew in ns
+
+   ================  ======================  ======================  ============================
+   corner            ``clk`` insertion       ``clk`` port skew       ``cfg_clk`` insertion and
+                     (base, ECO 1, both)     (base, ECO 1, both)     port skew (every database)
+   ================  ======================  ======================  ============================
+   slow, 1.08 V,     2.438, 2.440, 2.451     0.071, 0.074, 0.075     0.436, 0.002
+   125 C
+   typical, 1.20 V,  1.532, 1.533, 1.539     0.054, 0.056, 0.056     0.272, 0.001
+   25 C
+   fast, 1.32 V,     1.029, 1.030, 1.034     0.046, 0.047, 0.047     0.182, 0.001
+   -40 C
+   ================  ======================  ======================  ============================
+
+The register skew of ``clk`` at sign-off is 0.195 ns at the slow corner in
+the base, and 0.201 ns in both late-change databases.
+
+The SRAM clock pins hang on earlier taps of the tree than their registers.
+They lead the mean register arrival by 0.923 to 1.034 ns (mean 0.959 ns) at
+the slow corner and by 0.398 to 0.447 ns at the fast corner, from the flow's
+clock report on wires extracted with nominal rules (run record *First routed
+layout of noc_router*). This advance covers the SRAM read path and the hold
+of the SRAM inputs, so the block's tree must be kept as built. A top level
+that times the block flat uses the hand-off netlist and parasitics and never
+rebuilds the block's tree. The late changes left the tree as it was.
+
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and each must stay
 low for at least four ``cfg_clk`` periods (80 ns). They may be asserted in any
 order and at any time. A register-port reset alone leaves flit traffic
 running.
 
-4 Register port
+5 Register port
 ===============
 
 The register port is a four-phase request and acknowledge port on
-``cfg_clk``, described in the *Calvert-RTR interface specification*, section
-3. Software that changes the output port of a guaranteed queue must first stop
-the connection (clear the valid bit of its table entry) and wait until bit 8
-of that queue's route register reads 1. A route write made earlier is refused
-with ``cfg_error``.
+``cfg_clk``, described in the interface specification, section 3.
 
-5 Test
+A route or class change follows the steps below, because flits of the
+connection that are still queued would otherwise leave by the old route or
+class, out of order, or be sent by a sender whose class disagrees with the
+router's.
+
+1. Stop the sender's flits of that connection. A flit sent after the next step
+   is dropped and counted.
+2. Stop the connection in the router by clearing the valid bit of its table
+   entry.
+3. Wait until its queue is empty. For a guaranteed queue, bit 8 of the
+   queue's route register reads 1 (queue and input pipeline empty). For the
+   best-effort queue, bit 16 of register 0x083 reads 1, which also waits for
+   the other best-effort connections of that input.
+4. Write the new entry or route into the router and the new class into the
+   sender, both from one table, and restart the connection.
+
+A route write made before the queue is empty is refused with ``cfg_error``.
+A write that changes the class of a table entry is never refused for queued
+flits, so the steps above are the only protection for a class change.
+
+6 Test
 ======
 
 ``scan_mode`` and ``scan_en`` must be held low in function. In test,
@@ -75,3 +199,81 @@ with ``cfg_error``.
 on. Eight chains are provided: chains 0 to 6 on ``clk`` and chain 7 on
 ``cfg_clk``. The SRAMs' built-in self-test inputs are tied off inside the
 block.
+
+7 Hand-off files
+================
+
+``make handoff`` builds the views of two databases, each in a folder of its
+own. ``build/noc_router/handoff/noc_router`` holds the base and
+``build/noc_router/handoff/noc_router_eco2`` the database with both late
+changes. Each folder holds the files below.
+
+.. table:: Hand-off files of one database
+
+   ========================================  ==================================================
+   file                                      content
+   ========================================  ==================================================
+   ``noc_router.gds``                        layout, with the SRAM layouts merged
+   ``noc_router.lef``                        abstract, with outline, pins and obstructions
+   ``noc_router_slow_1p08V_125C.lib``        timing view at the slow corner
+   ``noc_router_typ_1p20V_25C.lib``          timing view at the typical corner
+   ``noc_router_fast_1p32V_m40C.lib``        timing view at the fast corner
+   ``noc_router.v``                          routed netlist
+   SPEF, one file a corner                   parasitics extracted at the corner's RC, named by
+                                             the corner as the timing views are
+   ``func.sdc``, ``shift.sdc``               constraints of the functional and scan-shift modes
+   ========================================  ==================================================
+
+Each corner's timing view and SPEF come from parasitics extracted at that
+corner's RC, as sign-off extracts them. Sign-off timed setup and hold at all
+three corners, which are given below.
+
+.. table:: Corners of the hand-off views
+
+   ========  =======  ===========  ============
+   corner    supply   temperature  RC
+   ========  =======  ===========  ============
+   slow      1.08 V   125 C        maximum
+   typical   1.20 V   25 C         nominal
+   fast      1.32 V   -40 C        minimum
+   ========  =======  ===========  ============
+
+The database of backlog promotion alone is kept as GDS, netlist and SPEF only
+(``build/noc_router/eco1``, files ``6_final.gds``, ``6_final.v`` and
+``6_final.spef``). Its SPEF comes from the layout flow, extracted with nominal
+rules, and no timing view of it is built.
+
+8 Late changes
+==============
+
+Two late changes were applied to the routed base as scripts on its database,
+and each database went through the whole sign-off with its own
+configuration. Backlog
+promotion makes a guaranteed head whose queue is full eligible without
+tokens. The best-effort credit reserve lets an output send best-effort flits
+only while its credit count is above a programmed value (register 0xE01,
+reset value 2). The reserve was applied to the database of backlog
+promotion, so no database holds the reserve alone.
+
+Neither change is approved yet. Backlog promotion awaits the customer's
+safety-case review. The credit reserve awaits the SDRAM controller's owner,
+whose input buffer shrank. The database to integrate depends on the approvals
+as follows, with the setup slack of each at sign-off (runs/signoff.csv).
+
+.. table:: Database to integrate
+
+   =========================  ==========================  ==============================================  ===========
+   approved                   database                    files                                           setup slack
+   =========================  ==========================  ==============================================  ===========
+   neither                    base                        ``build/noc_router/handoff/noc_router``         +0.635 ns
+   backlog promotion only     backlog promotion (ECO 1)   ``build/noc_router/eco1``, GDS, netlist and     +0.525 ns
+                                                          SPEF only
+   both                       both changes (ECO 2)        ``build/noc_router/handoff/noc_router_eco2``    +0.205 ns
+   =========================  ==========================  ==============================================  ===========
+
+If the credit reserve alone is approved, the base is integrated until a
+database with the reserve alone exists. The pins, outline, grid and clock
+tree are the same in every database, so the choice changes nothing in the
+top level's floorplan, power grid or clock tree. Software sees the difference
+at global register 0xE01, which holds the reserve with the second change and
+reads zero without it (interface specification, section 3.2).

@@ -44,6 +44,34 @@ credits only while the credits held upstream plus its own flits in flight stay
 within the smallest free space among that input's queues, so a credited flit
 is never dropped.
 
+One credit wire can't say which class a credit is for, so every sender into
+the router must also follow the rules below. K is 7 for a sender with
+registers at its pins, which takes three cycles from a pulse on
+``P_rx_credit`` to its next flit on ``P_rx_*``. A sender that takes *p* such
+cycles needs K of at least 4 + *p* (the specification, section 4.2).
+
+- A best-effort flit is sent only while the sender holds more than K credits.
+  Guaranteed flits are sent down to the last credit.
+- A guaranteed flit never waits behind a best-effort flit at the sender. A
+  sender with one issue order sends the oldest guaranteed flit past a
+  best-effort flit that may not go.
+- The sender classes each flit by the router's connection table entry for its
+  ID (section 3.2). Software programs both from one table.
+- A connection's class is changed only with the connection stopped and its
+  queue empty, as for a route change. The router does not refuse a write that
+  changes the class of an entry, because it keeps no count of queued flits by
+  connection and every best-effort connection of an input shares one queue,
+  so this rule rests on software alone. A flit already queued leaves from its
+  old queue, so a change made with flits queued can reorder the connection's
+  flits.
+- Each guaranteed connection is shaped by the sender to its programmed rate
+  and burst, and the burst is at most the guaranteed queue size less K (25 at
+  ``NUM_CONN`` = 6).
+
+With these rules a best-effort backlog takes the input's credit window down
+to K and no lower, and the sender's guaranteed flits keep K credits. A sender
+that breaks them can close only its own input's window.
+
 On ``P_tx_*`` the router sends a flit only while it holds a credit from the
 receiver. Its credit counter for each output starts at zero after reset and
 counts the receiver's pulses from the one sampled at K3, so the receiver's
@@ -211,6 +239,8 @@ follows.
                                                        and clipped to a lowered burst at its next update
    register write to a deadline in use                 applies to the next head loaded; the current slack is kept
    route change with flits queued                      refused with ``cfg_error``; read bit 8 of 0x023 + 4q first
+   class change of a connection entry with flits       accepted; flits already queued leave from their old queue,
+   of that connection queued                           later flits use the new entry from their lookup cycle
    connection entry written while flits arrive         a flit uses the entry as it stands in its lookup cycle
                                                        (cycle 1); the order of a write and a lookup in one cycle
                                                        is free

@@ -233,7 +233,8 @@ In the offer cycle, an input treats an output as having a credit available if
 targets that output. An output that is being offered to will grant in this
 cycle and spend one credit, so this rule never lets an input offer a head
 whose output has no credit left in the grant cycle. A stalled receiver
-therefore holds up only the heads bound for it, and an output whose receiver
+therefore holds up only the heads bound for it, until one of their queues
+fills (section 11), and an output whose receiver
 returns credits slowly costs the other connections of an input no offer slot.
 
 The granted flit's read data reaches the crossbar two cycles after the grant.
@@ -260,22 +261,31 @@ to the configuration block at the west end.
 
 The latency of a flit on an idle, eligible connection, from the cycle its
 valid is on the rx pins to the cycle its valid is on the tx pins, is 7
-cycles.
+cycles. The table also follows the credit that the flit spent, from its
+return by the router to the partner's next flit on that credit, for a partner
+with registers at its pins (section 4.2).
 
-.. table:: Flit pipeline
+.. table:: Flit pipeline and credit loop
 
-   =====  =====================================================================
-   cycle  stage
-   =====  =====================================================================
-   0      flit on the rx pins, captured by the link register
-   1      ECC syndrome and connection lookup, into the lookup register
-   2      SRAM write, queue update; the head is visible from the next cycle
-   3      regulator eligibility and per-input offer selection into the offer register
-   4      output grant, token debit, withdrawal, SRAM read address of the offered head
-   5      SRAM access; read data registered beside the macro
-   6      crossbar transfer along the strip, selection into the output register
-   7      output register, beside its own tx pins, drives them
-   =====  =====================================================================
+   =====  ================================================  ================================================
+   cycle  flit                                              its credit
+   =====  ================================================  ================================================
+   0      on the rx pins, captured by the link register     held in *R*
+   1      ECC syndrome and connection lookup, into the      held in *R*
+          lookup register
+   2      SRAM write and queue update, head visible from    leaves *R* with the write, headroom flags
+          cycle 3                                           registered
+   3      regulator eligibility and per-input offer         return decided from the headroom flags into
+          selection into the offer register                 the ``rx_credit`` register, counted in *R*
+   4      output grant, token debit, withdrawal, SRAM       pulse on ``rx_credit``
+          read address of the offered head
+   5      SRAM access, read data registered beside the      partner counts the pulse, registered at its
+          macro                                             pins
+   6      crossbar transfer along the strip, selection      partner selects its next flit into its output
+          into the output register                          register
+   7      output register, beside its own tx pins, drives   partner's next flit on the rx pins, as in
+          them                                              cycle 0
+   =====  ================================================  ================================================
 
 One cycle of the bound of 8 remains for a crossbar pipeline register, if the
 floorplan needs one.
@@ -286,15 +296,45 @@ floorplan needs one.
 An input's 256 slots are split into queues, so one credit can't promise a slot
 in any particular queue. The queue manager keeps the reservation *R*: credits
 returned to the upstream sender, less flits that have since been written or
-dropped. *R* counts both the credits that the sender holds and the flits in
-the link and lookup registers. The router returns a credit (one pulse on
-``rx_credit``, at most one a cycle, with the pulse in the output register
-counted in *R*) only while *R* stays at or below the
+dropped. *R* counts the credits that the sender holds, the flits on their way
+into the router up to its lookup register, and the returned credits on their
+way to the sender from the ``rx_credit`` register on. The router returns a credit (one pulse on
+``rx_credit``, at most one a cycle) only while *R* stays at or below the
 smallest free space among the input's queues, counting the return. So a
 credited flit never finds its queue full, and a full queue throttles its own
-link. With empty queues the window is the guaranteed queue size (32 at
-``NUM_CONN`` = 6), which exceeds the credit round trip, so the link carries
-one flit a cycle.
+link.
+
+Each queue keeps its headroom, its free space less *R*, in a register, with a
+registered flag that is set while the headroom is at least one. A flit in the
+lookup register leaves *R* in cycle 2, and a written flit takes a slot of its
+own queue, so the write raises the headroom of every other queue by one. A
+credit is returned in every cycle in which every flag is set, which is every
+cycle that the rule allows, and each return lowers every headroom by one.
+
+The credit loop is the router's cycles 0 to 4 plus the partner's own cycles
+from the pulse on its pins to its next flit on the rx pins. A partner with
+registers at its pins, as the port budgets assume, takes three (cycles 5 to
+7), so the loop is 7 cycles. With empty queues the window is the guaranteed
+queue size (32 at ``NUM_CONN`` = 6), which exceeds the loop, so the link
+carries one flit a cycle.
+
+One credit wire can't say which class a credit is for, so no rule inside the
+router can keep credits for guaranteed flits. Every sender keeps K credits
+back from best effort instead (interface specification, section 1). A
+best-effort backlog behind a busy output then fills the best-effort queue up
+to K free slots and stops there, and the sender keeps K credits for its
+guaranteed flits, each returned in cycle 3 after its flit is written. Each of
+the K credits carries one flit a loop, so the guaranteed flits get K/7 of the
+link. The least K is therefore 7, at which guaranteed rates adding to 1.0 are
+carried. With K = 6 the link carries at most 6/7 = 0.857 flits a cycle, so
+guaranteed rates adding to more than 0.86 are missed. A partner that takes
+*p* cycles from the pulse to its next flit needs K of at least 4 + *p*.
+
+A guaranteed queue that holds more than its size less K flits takes the
+window below K. Senders therefore shape each guaranteed connection to its
+programmed rate and burst, with the burst at most the queue size less K (25 at
+``NUM_CONN`` = 6). A queue can still fill behind a receiver that returns no
+credit (section 11).
 
 After the router's synchronised reset ends, the router starts returning
 credits four cycles later. Each output's credit counter starts at zero and
@@ -367,9 +407,10 @@ which moves that domain's edges by one.
    ==================  ===========================================  ================================================
    ``P_rx`` flits      ``P_rx_valid`` is first sampled at K3. The   a valid at K2 or before is ignored, neither
                        first credit pulse is on ``P_rx_credit``     written nor counted; a valid from K3 without a
-                       from K6 to K7, so a sender that registers    credit breaks the credit rule (section 3.2)
-                       the pulse at K7 sends its first flit to be
-                       sampled at K8
+                       from K6 to K7. A sender that drives its      credit breaks the credit rule (section 3.2)
+                       flit from the edge that samples the pulse
+                       (K7) has it sampled at K8, and one with
+                       registers at its pins (section 4.2) at K10
    ``P_tx_credit``     the first pulse counted is the one sampled   a pulse sampled at K2 or before is lost
                        at K3
    ``P_tx`` flits      a flit can leave once a pulse has been       none, the queues are empty
@@ -571,9 +612,29 @@ deliberately broken rule, and each finding below, is a bench case
 
 These cases are open and are listed in the design review table.
 
-- A full best-effort queue closes its input's credit window, so guaranteed
-  connections of that input wait while it stays full. Separate credit classes
-  need a change of the link protocol.
+- With senders that follow the link rules (interface specification, section
+  1), a best-effort backlog takes an input's credit window down to K and no
+  lower, so the guaranteed connections of that input keep K credits. A sender
+  that breaks the rules can still fill the best-effort queue and close the
+  window, but only its own input's, because each input's window depends on
+  its own queues alone.
+- A guaranteed queue that fills still closes its input's window. It fills when
+  its receiver returns no credit for longer than the queue takes to fill
+  (about 32 / *r* cycles at a rate of *r* flits a cycle, once the output's
+  credits are spent), or when its sender breaks its shaping. The other
+  connections of that input then stall too, so the rule of section 3.5 that a
+  stalled receiver holds up only the heads bound for it holds only until that
+  queue fills. Keeping them running needs a credit for each queue, which is a
+  change of the link protocol.
+- The router's own outputs do not meet the sender rule towards another
+  ``noc_router``. Against such a receiver an output's loop is 10 cycles. The
+  receiver's pulse in cycle 4 is counted in cycle 5, and the next flit passes
+  the stages of cycles 3 to 7 of section 4.1 in cycles 6 to 10. The credit
+  reserve of the second late change is a 3-bit field of at most 7 (reset
+  value 2), and the base has none. Guaranteed flits through that output
+  therefore get at most 7/10 of the link (2/10 at the reset value) while the
+  receiver's best-effort queue is blocked. Cascaded routers would need a
+  wider field.
 - A head's slack counts from the cycle it becomes head, not from its arrival
   at the router. A burst of flits in one guaranteed queue therefore can finish
   later than its arrival plus the relative deadline.
@@ -584,4 +645,4 @@ These cases are open and are listed in the design review table.
 - The best-effort queue of an input is one FIFO. A best-effort head whose
   output has no credit holds up every best-effort flit of that input. The
   rule that a stalled receiver holds up only the heads bound for it holds for
-  guaranteed queues.
+  guaranteed queues until one fills.
