@@ -74,15 +74,55 @@ equiv-place: $(BUILD)/flow/3_place.odb
 runs/layout.png: $(BUILD)/flow/final.png
 	convert $< -resize 900x -colors 64 PNG8:$@
 
-# Whole build from the RTL to GDS, both late changes included, then sign-off
-# and the project's own checks of every database
+# ============================================================================
+# Project checks of each routed database
+# ============================================================================
+
+# Floorplan and scan targets on the routed DEF, clock figures at the slow and
+# fast corners, shift through every chain and the four-state reset check.
+# Arguments: database folder, its name
+define database_checks
+	@echo "checks of $(2): floorplan, scan and layers"
+	@$(FLOW_ENV) FLOORPLAN_DEF=$(FLOW_OUT)/2_1_floorplan.def PLACED_DEF=$(1)/6_final.def CHECK_STAGE=final \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(1)/check_final.log 2>&1 \
+	  || { cat $(1)/check_final.log; exit 1; }
+	@grep -E '^(PASS|FAIL) ' $(1)/check_final.log
+	@echo "checks of $(2): clock figures"
+	@mkdir -p $(1)/reports
+	@for corner in slow fast; do \
+	  BUILD=$(BUILD) FLOW_OUT=$(1) SDC=$(SDC_FUNC) THREADS=$(THREADS) CLOCK_STAGE=6_final \
+	  PARASITICS=extracted CORNER=$$corner CLOCK_REPORT=$(1)/reports/clock_6_final_$$corner.rpt \
+	  $(PNR) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(1)/clock_$$corner.log 2>&1 \
+	  || { tail -n 30 $(1)/clock_$$corner.log; exit 1; }; \
+	done
+	@cat $(1)/reports/clock_6_final_slow.rpt $(1)/reports/clock_6_final_fast.rpt > $(1)/reports/clock_final.rpt
+	@cat $(1)/reports/clock_final.rpt
+	@echo "checks of $(2): scan shift and reset"
+	$(MAKE) scan-shift xcheck GATE_NETLIST=$(1)/6_final.v GATE_DIR=$(1)/netlist_checks
+endef
+
+.PHONY: checks checks-eco1 checks-eco2
+checks: gds
+	$(call database_checks,$(FLOW_OUT),noc_router)
+
+checks-eco1: eco1-gds
+	$(call database_checks,$(ECO1_DIR),noc_router_eco1)
+
+checks-eco2: eco2-gds
+	$(call database_checks,$(ECO2_DIR),noc_router_eco2)
+
+# Whole build from the RTL to GDS, both late changes included, then the
+# project's own checks and the whole sign-off of every database. SIGNOFF_FLAGS
+# takes --record or --release.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: gds final-picture check-floorplan equiv-place
-	$(MAKE) scan-shift xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 	$(MAKE) eco1-gds eco1-equiv
-	$(MAKE) scan-shift xcheck GATE_NETLIST=$(BUILD)/eco1/6_final.v GATE_DIR=$(BUILD)/eco1/netlist_checks
+	$(MAKE) checks-eco1
 	$(MAKE) eco1-signoff
 	$(MAKE) eco2-gds eco2-equiv
-	$(MAKE) scan-shift xcheck GATE_NETLIST=$(BUILD)/eco2/6_final.v GATE_DIR=$(BUILD)/eco2/netlist_checks
+	$(MAKE) checks-eco2
 	$(MAKE) eco2-signoff

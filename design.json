@@ -11,7 +11,7 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "noc_router_tb",
             "files": ["tb/rtr_tb_pkg.sv", "tb/rtr_ref_model.sv", "tb/noc_router_tb.sv"],
-            "inc": ["tb"], "data": ["tb/noc_router_tests.svh"], "seconds": 10, "timescale": "1ns/1ps",
+            "inc": ["tb"], "data": ["tb/noc_router_tests.svh", "tb/noc_router_reset_tests.svh"], "seconds": 10, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=r_tests", "+test=r_resets", "+test=review", "+test=ecc",
                          "+test=regs", "+test=resets", "+test=reprogram", "+test=model", "+test=buckets",
                          "+test=random +seed=1", "+test=random +seed=2"]},

@@ -8,7 +8,7 @@ ECO1_BASE      := $(BUILD)/flow
 ECO1_RTL_PATCH := eco/eco1_backlog_promotion.patch
 ECO1_TB_PATCH  := eco/eco1_tb.patch
 ECO1_RTL       := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
-ECO1_TB        := $(addprefix $(ECO1_SRC)/,$(TB_FILES) tb/noc_router_tests.svh)
+ECO1_TB        := $(addprefix $(ECO1_SRC)/,$(TB_FILES) $(TB_INCS))
 ECO1_LIBERTY   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO1_CONFIG    := signoff/noc_router_eco1.toml
 
@@ -23,7 +23,7 @@ $(ECO1_RTL) &: $(RTL_FILES) $(ECO1_RTL_PATCH)
 	cp -r rtl $(ECO1_SRC)/
 	patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $(ECO1_RTL_PATCH)
 
-$(ECO1_TB) &: $(TB_FILES) tb/noc_router_tests.svh $(ECO1_TB_PATCH)
+$(ECO1_TB) &: $(TB_FILES) $(TB_INCS) $(ECO1_TB_PATCH)
 	rm -rf $(ECO1_SRC)/tb
 	mkdir -p $(ECO1_SRC)
 	cp -r tb $(ECO1_SRC)/
@@ -109,4 +109,4 @@ eco1-bench: $(ECO1_TB_BIN)
 
 .PHONY: eco1-signoff
 eco1-signoff: $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/synth/1_synth.v $(ECO1_RTL) $(ECO1_TB)
-	signoff run $(ECO1_CONFIG) -j $(THREADS)
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)

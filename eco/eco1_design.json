@@ -14,7 +14,7 @@
   "bench": {"top": "noc_router_tb",
             "files": ["build/noc_router/eco1/src/tb/rtr_tb_pkg.sv", "build/noc_router/eco1/src/tb/rtr_ref_model.sv",
                       "build/noc_router/eco1/src/tb/noc_router_tb.sv"],
-            "inc": ["build/noc_router/eco1/src/tb"], "data": ["build/noc_router/eco1/src/tb/noc_router_tests.svh"],
+            "inc": ["build/noc_router/eco1/src/tb"], "data": ["build/noc_router/eco1/src/tb/noc_router_tests.svh", "build/noc_router/eco1/src/tb/noc_router_reset_tests.svh"],
             "seconds": 10, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=r_tests", "+test=r_resets", "+test=review", "+test=ecc",
                          "+test=regs", "+test=resets", "+test=reprogram", "+test=model", "+test=buckets",

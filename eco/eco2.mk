@@ -10,7 +10,7 @@ ECO2_SRC       := $(ECO2_DIR)/src
 ECO2_PATCH     := eco/eco2_credit_reserve.patch
 ECO2_TB_PATCH  := eco/eco2_tb.patch
 ECO2_RTL       := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
-ECO2_TB        := $(addprefix $(ECO2_SRC)/,$(TB_FILES) tb/noc_router_tests.svh)
+ECO2_TB        := $(addprefix $(ECO2_SRC)/,$(TB_FILES) $(TB_INCS))
 
 # ============================================================================
 # Patched copies of the RTL and the testbench
@@ -25,7 +25,7 @@ $(ECO2_RTL) &: $(RTL_FILES) $(ECO1_PATCH) $(ECO2_PATCH)
 	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
 	patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $(ECO2_PATCH)
 
-$(ECO2_TB) &: $(TB_FILES) tb/noc_router_tests.svh $(ECO1_TB_PATCH) $(ECO2_TB_PATCH)
+$(ECO2_TB) &: $(TB_FILES) $(TB_INCS) $(ECO1_TB_PATCH) $(ECO2_TB_PATCH)
 	rm -rf $(ECO2_SRC)/tb
 	mkdir -p $(ECO2_SRC)
 	cp -r tb $(ECO2_SRC)/
@@ -123,7 +123,21 @@ ECO2_CHECKS ?= lock,design,bench,equiv,frozen,slack
 # Whole sign-off, and the checks of the change alone between layouts
 .PHONY: eco2-signoff eco2-signoff-partial
 eco2-signoff: eco2-sources $(ECO2_DIR)/synth/1_synth.v $(ECO2_DIR)/6_final.gds
-	signoff run $(ECO2_CONFIG) -j $(THREADS)
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
 
 eco2-signoff-partial: eco2-sources $(ECO2_DIR)/synth/1_synth.v $(ECO2_DIR)/6_final.gds
 	signoff run $(ECO2_CONFIG) --only $(ECO2_CHECKS) --out $(ECO2_DIR)/signoff -j $(THREADS)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+ECO2_VIEWS := $(ECO2_DIR)/views
+
+# The base's steps, on this database as it stands
+$(eval $(call views_rules,$(ECO2_DIR),$(ECO2_VIEWS)))
+$(eval $(call handoff_rules,$(ECO2_DIR),$(ECO2_VIEWS),noc_router_eco2))
+
+.PHONY: eco2-views
+eco2-views: $(ECO2_VIEWS)/noc_router.lef $(foreach corner,$(VIEW_CORNERS),$(ECO2_VIEWS)/noc_router_$(corner).lib)
+handoff: $(HANDOFF_DIR)/noc_router_eco2/sha256sums.txt

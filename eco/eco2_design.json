@@ -50,7 +50,8 @@
       "build/noc_router/eco2/src/tb"
     ],
     "data": [
-      "build/noc_router/eco2/src/tb/noc_router_tests.svh"
+      "build/noc_router/eco2/src/tb/noc_router_tests.svh",
+      "build/noc_router/eco2/src/tb/noc_router_reset_tests.svh"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

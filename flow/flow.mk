@@ -146,30 +146,73 @@ FORCE:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR   := $(BUILD)/views
-HANDOFF_DIR := $(BUILD)/handoff
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_DIR     := $(BUILD)/views
+HANDOFF_DIR   := $(BUILD)/handoff
+VIEW_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_FILES := noc_router.gds noc_router.v noc_router.lef \
+                 $(foreach corner,$(VIEW_CORNERS),noc_router_$(corner).lib noc_router_$(corner).spef) \
+                 func.sdc shift.sdc
 
-# Each corner's timing view is written in a session of its own
-$(VIEWS_DIR)/noc_router_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(SDC_FUNC)
-	@mkdir -p $(@D) $(LOGS)
-	@$(FLOW_ENV) VIEWS=$(VIEWS_DIR) CORNER=$(firstword $(subst _, ,$*)) \
-	  $(PNR) -exit -no_init -threads $(THREADS) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
-	  || { tail -n 30 $(LOGS)/views_$*.log; rm -f $@; exit 1; }
+# views_rules DATABASE_FOLDER, VIEWS_FOLDER
+# The views take the routed database as it stands and build none. Its content
+# is stamped with the scripts, so that the views follow the database that
+# sign-off read, whatever the file times of the stages behind it.
+define views_rules
+$(2)/stamps/extract.sha: STAMP_INPUTS = $(1)/6_final.odb flow/settings.tcl flow/extract.tcl
+$(2)/stamps/views.sha:   STAMP_INPUTS = flow/settings.tcl flow/views.tcl $(SDC_FUNC)
 
-$(VIEWS_DIR)/noc_router.lef: $(VIEWS_DIR)/noc_router_slow_1p08V_125C.lib
+$(2)/stamps/%.sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(STAMP_INPUTS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
+# Abstract and the parasitics of every corner, from one extraction
+$(2)/noc_router.lef $(foreach corner,$(VIEW_CORNERS),$(2)/noc_router_$(corner).spef) &: $(2)/stamps/extract.sha
+	@echo "views: flow/extract.tcl on $(1)"
+	@BUILD=$(BUILD) DATABASE=$(1)/6_final.odb VIEWS=$(2) THREADS=$(THREADS) \
+	  $(PNR) -exit -no_init -threads $(THREADS) flow/extract.tcl > $(2)/extract.log 2>&1 \
+	  || { tail -n 30 $(2)/extract.log; rm -f $(2)/noc_router.lef $(2)/noc_router_*.spef; exit 1; }
+
+# Each corner's timing view in a session of its own
+$(2)/noc_router_%.lib $(2)/noc_router_%.ports: $(2)/noc_router_%.spef $(2)/stamps/views.sha
+	@echo "views: flow/views.tcl at $$*"
+	@BUILD=$(BUILD) DATABASE=$(1)/6_final.odb VIEWS=$(2) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
+	  CORNER=$$(firstword $$(subst _, ,$$*)) \
+	  $(PNR) -exit -no_init -threads $(THREADS) flow/views.tcl > $(2)/views_$$*.log 2>&1 \
+	  || { tail -n 30 $(2)/views_$$*.log; rm -f $(2)/noc_router_$$*.lib; exit 1; }
+endef
+
+# handoff_rules DATABASE_FOLDER, VIEWS_FOLDER, NAME
+# The folder is written afresh and checked for every file before its list of
+# checksums, which is the target, is written.
+define handoff_rules
+$(HANDOFF_DIR)/stamps/$(3).sha: STAMP_INPUTS = $(1)/6_final.gds $(1)/6_final.v constraints/func.sdc constraints/shift.sdc
+
+$(HANDOFF_DIR)/$(3)/sha256sums.txt: $(HANDOFF_DIR)/stamps/$(3).sha $(2)/noc_router.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(2)/noc_router_$(corner).lib $(2)/noc_router_$(corner).spef)
+	@echo "handoff: $(3)"
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	@cp $(1)/6_final.gds $$(@D)/noc_router.gds
+	@cp $(1)/6_final.v $$(@D)/noc_router.v
+	@cp $(2)/noc_router.lef $(foreach corner,$(VIEW_CORNERS),$(2)/noc_router_$(corner).lib $(2)/noc_router_$(corner).spef) $$(@D)/
+	@cp constraints/func.sdc constraints/shift.sdc $$(@D)/
+	@cd $$(@D) && for file in $(HANDOFF_FILES); do \
+	  test -s $$$$file || { echo "handoff: $(3)/$$$$file is missing or empty"; exit 1; }; \
+	done
+	@cd $$(@D) && sha256sum $(HANDOFF_FILES) > sha256sums.txt
+	@ls -l $$(@D)
+endef
+
+$(HANDOFF_DIR)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(eval $(call views_rules,$(FLOW_OUT),$(VIEWS_DIR)))
+$(eval $(call handoff_rules,$(FLOW_OUT),$(VIEWS_DIR),noc_router))
+
+# eco/eco2.mk adds the folder of the database with both late changes
 .PHONY: views handoff
 views: $(VIEWS_DIR)/noc_router.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/noc_router_$(corner).lib)
-
-# GDS, abstract, timing views, netlist, parasitics and constraints of the base
-handoff: views $(FLOW_OUT)/6_final.gds
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_OUT)/6_final.gds $(HANDOFF_DIR)/noc_router.gds
-	cp $(FLOW_OUT)/6_final.v $(HANDOFF_DIR)/noc_router.v
-	cp $(FLOW_OUT)/6_final.spef $(HANDOFF_DIR)/noc_router.spef
-	cp $(FLOW_OUT)/6_final.def $(HANDOFF_DIR)/noc_router.def
-	cp $(VIEWS_DIR)/noc_router.lef $(VIEWS_DIR)/noc_router_*.lib $(HANDOFF_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+handoff: $(HANDOFF_DIR)/noc_router/sha256sums.txt
