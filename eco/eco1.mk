@@ -58,6 +58,7 @@ $(ECO1_DIR)/6_final.odb: $(ECO1_BASE)/6_final.odb $(ECO1_DIR)/patch_points.txt e
 	  || { tail -n 30 $(ECO1_DIR)/eco1.log; rm -f $@; exit 1; }
 
 $(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v: $(ECO1_DIR)/6_final.odb
+	@test -f $@
 
 $(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final.def flow/gds.py
 	@echo "layout: flow/gds.py"
@@ -77,7 +78,7 @@ eco1-gds: $(ECO1_DIR)/6_final.gds
 .PHONY: eco1-equiv
 eco1-equiv: $(ECO1_DIR)/6_final.v $(ECO1_RTL)
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO1_DIR)/6_final.v EQUIV_HINTS= EQUIV_DIR=$(ECO1_DIR)/equiv \
-	  EQUIV_REMOVE_PORTS=scan_out RTL_FILES="$(ECO1_RTL)"
+	  EQUIV_REMOVE_PORTS=scan_out EQUIV_RTL="$(ECO1_RTL)"
 
 # Testbench copy on the patched RTL, each run ending in BENCH PASS
 ECO1_TB_DIR := $(ECO1_DIR)/tb

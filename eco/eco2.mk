@@ -96,6 +96,7 @@ $(ECO2_DIR)/6_final.odb: $(ECO2_START) eco/eco2.tcl flow/settings.tcl
 	  || { tail -n 30 $(ECO2_DIR)/eco2.log; rm -f $@; exit 1; }
 
 $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v: $(ECO2_DIR)/6_final.odb
+	@test -f $@
 
 $(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_final.def flow/gds.py
 	@echo "layout: flow/gds.py"
@@ -115,7 +116,7 @@ eco2-gds: $(ECO2_DIR)/6_final.gds
 .PHONY: eco2-equiv
 eco2-equiv: $(ECO2_DIR)/6_final.v $(ECO2_RTL)
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO2_DIR)/6_final.v EQUIV_HINTS= EQUIV_DIR=$(ECO2_DIR)/equiv \
-	  EQUIV_REMOVE_PORTS=scan_out RTL_FILES="$(ECO2_RTL)"
+	  EQUIV_REMOVE_PORTS=scan_out EQUIV_RTL="$(ECO2_RTL)"
 
 ECO2_CONFIG := signoff/noc_router_eco2.toml
 ECO2_CHECKS ?= lock,design,bench,equiv,frozen,slack

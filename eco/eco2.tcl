@@ -302,13 +302,15 @@ proc new_net {name} {
   return [odb::dbNet_create $::block eco2_${name}_net]
 }
 
-# Scan data and the buffers that only carry it stay on the flop's own output
+# Scan data and the buffers that only carry it stay on the flop's own output.
+# Timing repair also put pairs of inverters on some chains, and those must
+# stay too, or the chain would pass through the new gates.
 proc scan_only {iterm} {
   if {[[$iterm getMTerm] getName] eq "SCD"} {
     return 1
   }
   set inst [$iterm getInst]
-  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+  if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
     return 0
   }
   set out [[$inst findITerm [output_pin $inst]] getNet]
@@ -323,6 +325,30 @@ proc scan_only {iterm} {
   return 1
 }
 
+# Scan inputs behind the buffers of a net go back to the source net. A
+# buffer that timing repair shared between functional loads and the next
+# flop of a chain would otherwise put the new gate into the chain.
+proc keep_scan_on {source net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm disconnect
+      $iterm connect $source
+      lappend ::scan_moved $net
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm [output_pin $inst]] getNet]
+      if {$out ne "NULL"} {
+        keep_scan_on $source $out
+      }
+    }
+  }
+}
+
+set scan_moved {}
+
 # Moves the functional loads of a net to a new net, which the caller drives
 proc split_loads {net name} {
   set moved [new_net $name]
@@ -330,6 +356,10 @@ proc split_loads {net name} {
     if {[$iterm isInputSignal] && ![scan_only $iterm]} {
       $iterm disconnect
       $iterm connect $moved
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        keep_scan_on $net [[$inst findITerm [output_pin $inst]] getNet]
+      }
     }
   }
   return $moved
@@ -573,7 +603,7 @@ foreach record $fill_records {
 set touched {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[string match eco2_* $name]} {
+  if {[string match eco2_* $name] || [lsearch -exact $scan_moved $net] >= 0} {
     lappend touched $net
   }
 }
@@ -626,6 +656,7 @@ puts $report [format "%-18s %6d" "new cells" [llength $eco_cells]]
 puts $report [format "%-18s %6d" "spares used" [llength $taken_spares]]
 puts $report [format "%-18s %6d" "ties removed" [llength $removed]]
 puts $report [format "%-18s %6d" "nets rerouted" [llength $touched]]
+puts $report [format "%-18s %6d" "scan inputs kept" [llength $scan_moved]]
 puts $report [format "%-18s %6d" "fill cells" [llength $fill_records]]
 puts $report [format "%-18s %6d" "fill put back" $fill_back]
 puts $report [format "%-18s %6d" "antenna nets" $antenna_nets]

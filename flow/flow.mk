@@ -67,6 +67,7 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/2_floorplan.odb $(STAMPS)/place.sha
 	$(call run_stage,flow/place.tcl,3_place)
 
 $(FLOW_OUT)/3_place.def: $(FLOW_OUT)/3_place.odb
+	@test -f $@
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha
 	$(call run_stage,flow/cts.tcl,4_cts)
@@ -78,6 +79,7 @@ $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb $(STAMPS)/final.sha
 	$(call run_stage,flow/final.tcl,6_final)
 
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
+	@test -f $@
 
 # GDS merge
 # The script runs in a Python with the klayout module, because klayout -zz
