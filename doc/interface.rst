@@ -135,7 +135,11 @@ register-port domain leaves reset at the second rising ``cfg_clk`` edge after
 edge after ``rst_n`` rises (K2). D1 is the first rising ``cfg_clk`` edge after
 both, and the request is taken two ``cfg_clk`` edges later, at D3. For a
 register-port reset alone D3 is C5. A request raised during a reset, or in the
-first cycle after it, and held, is taken at D3 and acknowledged as above.
+first cycle after it, and held, is taken at D3 and acknowledged as above. A
+register-port reset clears the port's record of answered requests, so a
+request that was acknowledged and is still held through that reset is taken
+again at C5. The user lowers ``cfg_req`` during the reset to avoid a repeated
+write.
 
 ``cfg_error`` is set for an unmapped address, a write to a read-only
 register, and a write whose value is refused. A refused write changes

@@ -415,14 +415,18 @@ which moves that domain's edges by one.
                        at K3
    ``P_tx`` flits      a flit can leave once a pulse has been       none, the queues are empty
                        counted and a flit has passed the pipeline
-   register port       a request is first taken at D3, and the      a request raised during either reset and held
-                       access then runs as in the interface         is taken at D3; one already acknowledged before
-                       specification, section 3.1                   a router reset is not taken again
+   register port       a request is first taken at D3, and the      a request raised during either reset, or cut by
+                       access then runs as in the interface         a router reset, and held is taken at D3; one
+                       specification, section 3.1                   already acknowledged before a router reset is
+                                                                    not taken again, but one still held through a
+                                                                    register-port reset is
    ==================  ===========================================  ================================================
 
-A register-port reset alone leaves the flit ports running, so only the
-register port's row applies to it, with D3 equal to C5. With both resets,
-D1 follows the later of the two releases.
+A router reset also clears every connection table, so a flit taken before
+software has written its entry again is dropped and counted like any flit
+with an invalid entry (section 3.1). A register-port reset alone leaves the
+flit ports running, so only the register port's row applies to it, with D3
+equal to C5. With both resets, D1 follows the later of the two releases.
 
 .. table:: Minimum reset lengths
 
