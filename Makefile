@@ -126,3 +126,14 @@ signoff: gds final-picture check-floorplan equiv-place
 	$(MAKE) eco2-gds eco2-equiv
 	$(MAKE) checks-eco2
 	$(MAKE) eco2-signoff
+
+# Table of the last whole sign-off of each database, generated for runs/
+SUMMARY_RUN ?= Runs of make signoff.
+
+.PHONY: signoff-summary
+signoff-summary:
+	python3 scripts/signoff_summary.py \
+	  build/signoff/noc_router/report.json:$(FLOW_OUT)/6_final.def \
+	  build/signoff/noc_router_eco1/report.json:$(ECO1_DIR)/6_final.def \
+	  build/signoff/noc_router_eco2/report.json:$(ECO2_DIR)/6_final.def \
+	  --title "Sign-off figures of each database" --run "$(SUMMARY_RUN)" --output runs/signoff-summary.rst
