@@ -62,13 +62,14 @@ budget, stays open.
    ====  =========================================  ========  ==========================================  ==================================
    row   failing case                               severity  fix or reason for none                      covered by
    ====  =========================================  ========  ==========================================  ==================================
-   S1    A full best-effort queue closes its        high      Answered by the link rules. Every sender    bench ``sender`` (compliant CPU
+   S1    A full best-effort queue closes its        high      Answered by the link rules. Every sender    bench ``review`` (compliant CPU
          input's credit window, so guaranteed                 keeps K = 7 credits back from best effort,  sender, guaranteed rates adding to
-         connections of that input wait behind                so a best-effort backlog takes the window   1.0, flash connection keeps its
-         a busy output.                                       down to K only. The router is unchanged.    rate (figure: bench run pending)
-                                                                                                          behind the busy SDRAM output) and
-                                                                                                          ``review`` (a sender that breaks the
-                                                                                                          rule stalls only its own input)
+         connections of that input wait behind                so a best-effort backlog takes the window   1.0, flash connection keeps 0.500
+         a busy output.                                       down to K only. The router is unchanged.    of 0.500 while 57 best-effort flits
+                                                                                                          wait behind the busy SDRAM output;
+                                                                                                          a sender that breaks the rule
+                                                                                                          stalls only its own input, the
+                                                                                                          other four keep 0.51 at rate 0.5)
    S2    Slack counts from becoming head, so a      medium    Open. Storing each flit's arrival needs     bench ``review`` (the last flit of
          burst of flits in one queue leaves far               bits that the 80-bit word lacks (two        the eight-flit burst leaves 11
          later than arrival plus deadline.                    spare bits).                                cycles past its deadline)
@@ -102,21 +103,22 @@ now lists the case.
    ====  =========================================  ========  ==========================================  ==================================
    row   failing case                               severity  fix or reason for none                      covered by
    ====  =========================================  ========  ==========================================  ==================================
-   C1    With queues of 32 and K = 7, the flash     high      Open for a stalled receiver, which needs a  bench ``sender`` (compliant sender,
-         receiver returns no credit for 500                   credit for each queue. Senders shape each   flash receiver stalled, what the
-         cycles while the CPU sends to flash at               guaranteed connection to its rate and a     other CPU connections get)
-         rate 0.25. The flash queue is full after             burst of at most the queue size less K
-         128 cycles, the window is zero and the               (25), and the specification, section 11,
-         CPU's connection to SDRAM stalls, with a             lists the case.                             (figure: bench run pending)
+   C1    With queues of 32 and K = 7, the flash     high      Open for a stalled receiver, which needs a  bench ``review`` (compliant sender,
+         receiver returns no credit for 500                   credit for each queue. Senders shape each   flash receiver stalled: the flash
+         cycles while the CPU sends to flash at               guaranteed connection to its rate and a     queue is full after 185 cycles and
+         rate 0.25. The flash queue is full after             burst of at most the queue size less K      the CPU's SDRAM connection falls
+         128 cycles, the window is zero and the               (25), and the specification, section 11,    from 0.500 to 0; the DMA input
+         CPU's connection to SDRAM stalls, with a             lists the case.                             keeps 0.250)
          compliant sender too.
-   C2    The sender's single FIFO holds a           high      Rule: a guaranteed flit never waits behind  bench ``sender`` (one mixed issue
+   C2    The sender's single FIFO holds a           high      Rule: a guaranteed flit never waits behind  bench ``review`` (one mixed issue
          best-effort head that needs K + 1                    a best-effort flit at the sender.           order, so the S1 case fails if a
-         credits, and the guaranteed flits behind                                                         guaranteed flit waits)
-         it wait with K credits unused.
+         credits, and the guaranteed flits behind                                                         guaranteed flit waits; a single
+         it wait with K credits unused.                                                                   FIFO sender was seen to give flash
+                                                                                                          0.000)
    C3    Software programs CPU ID 4 as best         medium    Rule: the sender classes each flit by the   bench ``regs`` (class-changing entry
-         effort while the sender treats it as                 router's table entry, both programmed from  writes accepted and read back)
-         guaranteed. Its flits take the last                  one table, and a class changes only with
-         credits and fill the best-effort queue,              the connection stopped and its queue
+         effort while the sender treats it as                 router's table entry, both programmed from  writes accepted and read back, also
+         guaranteed. Its flits take the last                  one table, and a class changes only with    with four flits of the connection
+         credits and fill the best-effort queue,              the connection stopped and its queue        queued, all of which leave)
          as in S1. A class change in traffic does             empty. The router does not refuse a class
          the same for a while.                                write, because it keeps no count of
                                                               queued flits by connection.
@@ -126,9 +128,9 @@ now lists the case.
          is at most 7 (reset 2), so A's guaranteed            needs a wider reserve field.
          flits get 2 flits in 10 cycles (7 at a
          reserve of 7).
-   C5    K of about 6 is one short. The credit      low       The pipeline table carries the return       bench ``sender`` (guaranteed rates
-         loop is 7 cycles (pulse in cycle 4,                  cycle, a credit is returned in every cycle  adding to 1.0)
-         partner's flit on the pins in 7), so                 that the rule allows, and the least K is
+   C5    K of about 6 is one short. The credit      low       The pipeline table carries the return       bench ``review`` (guaranteed rates
+         loop is 7 cycles (pulse in cycle 4,                  cycle, a credit is returned in every cycle  adding to 1.0; with K = 6 flash was
+         partner's flit on the pins in 7), so                 that the rule allows, and the least K is    seen to get 0.357)
          with K = 6 guaranteed rates adding to                derived as 7 (specification, section
          more than 0.86 are missed.                           4.2).
    ====  =========================================  ========  ==========================================  ==================================

@@ -249,6 +249,8 @@ follows.
                                                        (cycle 1); the order of a write and a lookup in one cycle
                                                        is free
    flit arrives at a full queue (sender broke credit)  dropped, counted, credit slot released
+   flit written to a full queue in the cycle of a      dropped and counted; the slot that the grant frees takes a
+   grant from that queue (sender broke credit)         flit written from the next cycle
    counter write and a counted event in one cycle      the write wins, the event is lost
    register access and router reset                    the access is not acknowledged while the router domain is in
                                                        reset and is served after it; an access whose acknowledge was
