@@ -171,7 +171,7 @@ worked through the grant loop before it was applied.
    ====  =========================================  ========  ==========================================  ==================================
    row   failing case                               severity  fix or reason for none                      covered by
    ====  =========================================  ========  ==========================================  ==================================
-   L1    A reserve compared with the value about    medium    The flag compares with the reserve that     ECO 2 sign-off, slack (+0.205 ns)
+   L1    A reserve compared with the value about    medium    The flag compares with the reserve that     ECO 2 sign-off, slack (+0.263 ns)
          to be written puts the register write on             the register holds, so a write applies one
          the grant path and misses setup by                   cycle later, before ``cfg_ack`` rises.
          1.73 ns on the routed database.

@@ -48,10 +48,10 @@ given below.
    ======================  ==================  ==================  ==============================================
    database                ``VDD``             ``VSS``             run
    ======================  ==================  ==================  ==============================================
-   base                    0.054% (0.652 mV)   0.063% (0.755 mV)   whole sign-off of noc_router, runs/signoff.csv
-   backlog promotion       0.054% (0.652 mV)   0.063% (0.755 mV)   whole sign-off of noc_router_eco1,
+   base                    0.054% (0.651 mV)   0.063% (0.754 mV)   whole sign-off of noc_router, runs/signoff.csv
+   backlog promotion       0.054% (0.651 mV)   0.063% (0.754 mV)   whole sign-off of noc_router_eco1,
                                                                    runs/signoff.csv
-   both late changes       0.054% (0.652 mV)   0.063% (0.753 mV)   whole sign-off of noc_router_eco2,
+   both late changes       0.054% (0.650 mV)   0.063% (0.753 mV)   whole sign-off of noc_router_eco2,
                                                                    runs/signoff.csv
    ======================  ==================  ==================  ==============================================
 
@@ -140,7 +140,7 @@ same figures.
    corner            ``clk`` insertion       ``clk`` port skew       ``cfg_clk`` insertion and
                      (base, ECO 1, both)     (base, ECO 1, both)     port skew (every database)
    ================  ======================  ======================  ============================
-   slow, 1.08 V,     2.438, 2.440, 2.451     0.071, 0.074, 0.075     0.436, 0.002
+   slow, 1.08 V,     2.438, 2.440, 2.451     0.071, 0.074, 0.074     0.436, 0.002
    125 C
    typical, 1.20 V,  1.532, 1.533, 1.539     0.054, 0.056, 0.056     0.272, 0.001
    25 C
@@ -268,7 +268,7 @@ as follows, with the setup slack of each at sign-off (runs/signoff.csv).
    neither                    base                        ``build/noc_router/handoff/noc_router``         +0.635 ns
    backlog promotion only     backlog promotion (ECO 1)   ``build/noc_router/eco1``, GDS, netlist and     +0.525 ns
                                                           SPEF only
-   both                       both changes (ECO 2)        ``build/noc_router/handoff/noc_router_eco2``    +0.205 ns
+   both                       both changes (ECO 2)        ``build/noc_router/handoff/noc_router_eco2``    +0.263 ns
    =========================  ==========================  ==============================================  ===========
 
 If the credit reserve alone is approved, the base is integrated until a

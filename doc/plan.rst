@@ -564,7 +564,7 @@ placed cell, and rerouted 171 nets (run record *ECO 1, backlog promotion*).
 The credit reserve was then applied to that database. It added 114 cells,
 among them 8 spare flops on their existing clock leaves and chains, moved or
 resized no placed cell, and rerouted 303 nets. One AND level is added at the
-grant, and setup slack at sign-off falls from +0.525 ns to +0.205 ns.
+grant, and setup slack at sign-off falls from +0.525 ns to +0.263 ns.
 
 10 Protocol models
 ==================

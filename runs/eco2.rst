@@ -149,10 +149,10 @@ database (``make eco2-signoff``, 25 min at 4 threads), and again with ``--record
 
 The constraints are the base's, so the sdc items were the base's, open
 against the limits as they then stood; the limits were later corrected and
-the rows removed (run record *Sign-off at every level*). The second run passed the same 29 checks and recorded the figures,
-and its verdict is SIGNOFF FAIL (not signed off) on sdc alone, until the
-pending list carries those rows for this configuration. The power figure is
-112.87 mW.
+the rows removed (run record *Sign-off at every level*). The second run
+passed the same 29 checks and recorded the figures, and its verdict was
+SIGNOFF FAIL (not signed off) on sdc alone, since the pending list had no
+rows for this configuration then. The power figure is 112.87 mW.
 
 5 Open items
 ============
@@ -163,3 +163,14 @@ pending list carries those rows for this configuration. The power figure is
   patch, and must be made again if that patch changes.
 - The start database is backlog promotion's as it stood when this change
   was made. A new start needs ``make eco2`` and its checks again.
+
+6 Made again
+============
+
+The project's scan check later found that this database broke scan chains 1
+and 5, because two shared buffers moved behind the new AND gates with the
+functional loads. The script was corrected and the database made again
+(commit a54139a). The figures above are those of the first database. Those
+of the present one, with 114 cells added, none moved or resized, 309 nets
+routed again and +0.263 ns of setup slack, are in the run record *Sign-off
+at every level*.

@@ -105,7 +105,7 @@ run.
 
    proof:           successful proof by k-induction   DONE (PASS, rc=0)
    reversed:        returned FAIL for basecase         DONE (FAIL, rc=2)
-   mutant 106:      all 14 runs BENCH PASS
+   mutant 106:      all 12 runs BENCH PASS
 
 The mutant is listed as a weakness that no bench run can remove.
 
@@ -181,9 +181,17 @@ The counts of both draws, before and after the new cases, are given below.
    =======  ====================  ====================  ====================================
    draw     bar                   recorded              after the new cases
    =======  ====================  ====================  ====================================
-   default  26 of 30, 14 of 20    29 of 30, 19 of 20    (caught counts: pending sign-off run)
-   seed 7   26 of 30, 14 of 20    28 of 30, 20 of 20    (caught counts: pending sign-off run)
+   default  26 of 30, 14 of 20    29 of 30, 19 of 20    30 of 30, 19 of 20 (106 survives)
+   seed 7   26 of 30, 14 of 20    28 of 30, 20 of 20    30 of 30, 20 of 20
    =======  ====================  ====================  ====================================
+
+The default draw was counted by the recorded whole sign-off of the base at
+commit f21767c, and the draw with ``--seed 7`` by
+``signoff run signoff/noc_router.toml --only mutants --seed 7`` on the same
+tree. In the default draw mutant 19 is caught by ``buckets``. In the second
+draw mutant 9 is caught by ``resets`` (the first access after each reset),
+20 by ``ecc`` and 110 by ``model``, and one control mutant (95) was proved
+equivalent by the check.
 
 7 Open
 ======

@@ -1,5 +1,5 @@
 name,figure,value
-noc_router,bench_cycles,16107
+noc_router,bench_cycles,16092
 noc_router,bench_idle_latency_cycles,7
 noc_router,bench_output_payload_mbps,8533.1
 noc_router,cell_area_um2,1.04917e+06
@@ -10,12 +10,12 @@ noc_router,exceptions,30
 noc_router,hold_slack_ns,0.099097
 noc_router,max_delays_ns,7.5
 noc_router,period_ns,7.5
-noc_router,power_mw,113.067
+noc_router,power_mw,113.112
 noc_router,setup_slack_ns,0.635119
 noc_router,synth_cells,49690
 noc_router,timed_endpoints,50818
 noc_router,wire_length_um,5.18567e+06
-noc_router_eco1,bench_cycles,16107
+noc_router_eco1,bench_cycles,16092
 noc_router_eco1,bench_idle_latency_cycles,7
 noc_router_eco1,bench_output_payload_mbps,8533.1
 noc_router_eco1,cell_area_um2,1.04961e+06
@@ -27,12 +27,12 @@ noc_router_eco1,exceptions,30
 noc_router_eco1,hold_slack_ns,0.099088
 noc_router_eco1,max_delays_ns,7.5
 noc_router_eco1,period_ns,7.5
-noc_router_eco1,power_mw,113.076
+noc_router_eco1,power_mw,113.121
 noc_router_eco1,setup_slack_ns,0.525104
 noc_router_eco1,synth_cells,49783
 noc_router_eco1,timed_endpoints,50818
 noc_router_eco1,wire_length_um,5.19531e+06
-noc_router_eco2,bench_cycles,16133
+noc_router_eco2,bench_cycles,16119
 noc_router_eco2,bench_idle_latency_cycles,7
 noc_router_eco2,bench_output_payload_mbps,8533.1
 noc_router_eco2,cell_area_um2,1.05081e+06
@@ -41,11 +41,11 @@ noc_router_eco2,core_area_um2,4.47429e+06
 noc_router_eco2,die_area_um2,4.59107e+06
 noc_router_eco2,excepted_endpoints,14918
 noc_router_eco2,exceptions,30
-noc_router_eco2,hold_slack_ns,0.103085
+noc_router_eco2,hold_slack_ns,0.103086
 noc_router_eco2,max_delays_ns,7.5
 noc_router_eco2,period_ns,7.5
-noc_router_eco2,power_mw,112.872
-noc_router_eco2,setup_slack_ns,0.205414
+noc_router_eco2,power_mw,112.855
+noc_router_eco2,setup_slack_ns,0.262562
 noc_router_eco2,synth_cells,49743
 noc_router_eco2,timed_endpoints,50850
 noc_router_eco2,wire_length_um,5.22667e+06
