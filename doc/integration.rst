@@ -219,8 +219,9 @@ changes. Each folder holds the files below.
    ``noc_router_typ_1p20V_25C.lib``          timing view at the typical corner
    ``noc_router_fast_1p32V_m40C.lib``        timing view at the fast corner
    ``noc_router.v``                          routed netlist
-   SPEF, one file a corner                   parasitics extracted at the corner's RC, named by
-                                             the corner as the timing views are
+   ``noc_router_CORNER.spef``                parasitics extracted at the corner's RC, one file
+                                             for each of the three corners above
+   ``sha256sums.txt``                        checksums of the files above
    ``func.sdc``, ``shift.sdc``               constraints of the functional and scan-shift modes
    ========================================  ==================================================
 

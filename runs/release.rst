@@ -25,7 +25,7 @@ each database (floorplan, scan and layer check, clock report at slow and
 fast, scan shift of every chain, four-state reset check) and the whole
 sign-off of each configuration with the release bars, under which any open
 item fails. It started at 10:26 UTC and ended at 11:21 UTC (55 minutes).
-The clone had no ``../shared/lock`` beside it, so the lock check had
+The clone had no locked copy of the limits beside it, so the lock check had
 nothing to compare and was not applicable. The working tree compares the
 lock in every run (``signoff-pass.rst``).
 
