@@ -2,10 +2,16 @@
 // noc_router.sv : guaranteed-service router, five flit ports
 // ----------------------------------------------------------------------------
 
+// The derivative with eight guaranteed connections sets its size by this
+// define, because sign-off elaborates the top with its default parameters.
+`ifndef RTR_NUM_CONN
+`define RTR_NUM_CONN 6
+`endif
+
 module noc_router
   import rtr_pkg::*;
 #(
-  parameter int NUM_CONN = 6
+  parameter int NUM_CONN = `RTR_NUM_CONN
 ) (
   input  logic        clk,
   input  logic        rst_n,
