@@ -12,25 +12,10 @@ read_db $database
 write_abstract_lef -bloat_occupied_layers $views_dir/noc_router.lef
 
 # Via resistance of the technology LEF
-# The platform's estimate settings, which the flow sources, store every via
-# above the contact at a tenth of the LEF's resistance in the database, and
-# extraction takes the database's value. Each cut layer gets the LEF's own
+# Extraction takes the database's value, which the platform's estimate
+# settings leave at a tenth of the LEF's. Each cut layer gets the LEF's own
 # again, as in sign-off.
-set tech [ord::get_db_tech]
-set lef [open $tech_lef]
-set layer ""
-foreach line [split [read $lef] \n] {
-  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer [$tech findLayer $name]
-  } elseif {[regexp {^END\s} $line]} {
-    set layer ""
-  } elseif {$layer ne "" && $layer ne "NULL" && [$layer getType] eq "CUT"
-            && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    $layer setResistance $ohms
-    puts [format "via resistance %-8s %6.2f ohm" [$layer getName] $ohms]
-  }
-}
-close $lef
+set_lef_via_resistance
 
 # Extraction
 extract_parasitics -ext_model_file $extraction_rules

@@ -49,6 +49,14 @@ set rows        [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites       [expr {int(round($core_target / $core_height / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
+
+# A derivative's outline is frozen in its settings once derived
+if {[info exists frozen_outline]} {
+  set derived_outline [list $rows $sites]
+  lassign $frozen_outline rows sites
+  set core_height [expr {$rows * $row_height}]
+  set core_width  [expr {$sites * $site_width}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 
@@ -71,6 +79,10 @@ puts $report [format "%-22s %8.2f x %8.2f um" "core" $core_width $core_height]
 puts $report [format "%-22s %8.2f x %8.2f um" "die" $die_width $die_height]
 puts $report [format "%-22s %12.2f %%" "utilization" $utilization]
 puts $report [format "%-22s %12.3f" "die aspect" [expr {$die_width / $die_height}]]
+if {[info exists frozen_outline]} {
+  puts $report [format "%-22s %5d x %6d" "rows x sites, frozen" $rows $sites]
+  puts $report [format "%-22s %5d x %6d" "rows x sites, derived" {*}$derived_outline]
+}
 close $report
 puts [exec cat $report_dir/floorplan.rpt]
 

@@ -10,7 +10,11 @@ SDC_FUNC  ?= constraints/func.sdc
 OPENROAD  ?= openroad
 PYTHON_EXE ?= python3
 
-FLOW_ENV  := BUILD=$(BUILD) FLOW_OUT=$(FLOW_OUT) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) THREADS=$(THREADS)
+FLOW_VARIANT ?=
+SETTINGS  := flow/settings.tcl $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl)
+
+FLOW_ENV  := BUILD=$(BUILD) FLOW_OUT=$(FLOW_OUT) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
+             FLOW_VARIANT=$(FLOW_VARIANT)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -23,16 +27,16 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(STAMP_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(STAMPS)/floorplan.sha: STAMP_INPUTS = flow/settings.tcl flow/floorplan.tcl $(NETLIST) $(SDC_FUNC)
+$(STAMPS)/floorplan.sha: STAMP_INPUTS = $(SETTINGS) flow/floorplan.tcl $(NETLIST) $(SDC_FUNC)
 $(STAMPS)/floorplan.sha: $(NETLIST)
-$(STAMPS)/macros.sha:    STAMP_INPUTS = flow/settings.tcl flow/macros.tcl
-$(STAMPS)/pins.sha:      STAMP_INPUTS = flow/settings.tcl flow/pins.tcl
-$(STAMPS)/scan.sha:      STAMP_INPUTS = flow/settings.tcl flow/scan.tcl
-$(STAMPS)/pdn.sha:       STAMP_INPUTS = flow/settings.tcl flow/pdn.tcl
-$(STAMPS)/place.sha:     STAMP_INPUTS = flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC_FUNC)
-$(STAMPS)/cts.sha:       STAMP_INPUTS = flow/settings.tcl flow/cts.tcl $(SDC_FUNC)
-$(STAMPS)/route.sha:     STAMP_INPUTS = flow/settings.tcl flow/route.tcl $(SDC_FUNC)
-$(STAMPS)/final.sha:     STAMP_INPUTS = flow/settings.tcl flow/final.tcl $(SDC_FUNC)
+$(STAMPS)/macros.sha:    STAMP_INPUTS = $(SETTINGS) flow/macros.tcl
+$(STAMPS)/pins.sha:      STAMP_INPUTS = $(SETTINGS) flow/pins.tcl
+$(STAMPS)/scan.sha:      STAMP_INPUTS = $(SETTINGS) flow/scan.tcl
+$(STAMPS)/pdn.sha:       STAMP_INPUTS = $(SETTINGS) flow/pdn.tcl
+$(STAMPS)/place.sha:     STAMP_INPUTS = $(SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC_FUNC)
+$(STAMPS)/cts.sha:       STAMP_INPUTS = $(SETTINGS) flow/cts.tcl $(SDC_FUNC)
+$(STAMPS)/route.sha:     STAMP_INPUTS = $(SETTINGS) flow/route.tcl $(SDC_FUNC)
+$(STAMPS)/final.sha:     STAMP_INPUTS = $(SETTINGS) flow/final.tcl $(SDC_FUNC)
 $(STAMPS)/gds.sha:       STAMP_INPUTS = flow/gds.py
 
 # ----------------------------------------------------------------------------
@@ -160,8 +164,8 @@ HANDOFF_FILES := noc_router.gds noc_router.v noc_router.lef \
 # is stamped with the scripts, so that the views follow the database that
 # sign-off read, whatever the file times of the stages behind it.
 define views_rules
-$(2)/stamps/extract.sha: STAMP_INPUTS = $(1)/6_final.odb flow/settings.tcl flow/extract.tcl
-$(2)/stamps/views.sha:   STAMP_INPUTS = flow/settings.tcl flow/views.tcl $(SDC_FUNC)
+$(2)/stamps/extract.sha: STAMP_INPUTS = $(1)/6_final.odb $(SETTINGS) flow/extract.tcl
+$(2)/stamps/views.sha:   STAMP_INPUTS = $(SETTINGS) flow/views.tcl $(SDC_FUNC)
 
 $(2)/stamps/%.sha: FORCE
 	@mkdir -p $$(@D)

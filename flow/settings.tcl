@@ -77,6 +77,11 @@ set track_pitch_y         0.42
 set platform_rc           $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set extraction_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+# The platform's estimate settings store every via above the contact at a
+# tenth of the technology LEF's resistance, and extraction takes that value.
+# With lef, each stage restores the LEF's own values, as sign-off has them.
+set via_resistance        platform
+
 # Estimated wire parasitics (kOhm/um, pF/um). The LEF sheet values give about
 # half the capacitance that extraction finds, so correlated figures are used.
 set wire_res_signal       2.07e-3
@@ -238,8 +243,29 @@ proc open_stage {name {corners slow}} {
   }
   read_sdc $::sdc_func
   source $::platform_rc
+  if {$::via_resistance eq "lef"} {
+    set_lef_via_resistance
+  }
   set_wire_rc -signal -resistance $::wire_res_signal -capacitance $::wire_cap_signal
   set_wire_rc -clock -resistance $::wire_res_clock -capacitance $::wire_cap_clock
+}
+
+proc set_lef_via_resistance {} {
+  set tech [ord::get_db_tech]
+  set lef [open $::tech_lef]
+  set layer ""
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer [$tech findLayer $name]
+    } elseif {[regexp {^END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && $layer ne "NULL" && [$layer getType] eq "CUT"
+              && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      $layer setResistance $ohms
+      puts [format "via resistance %-8s %6.2f ohm" [$layer getName] $ohms]
+    }
+  }
+  close $lef
 }
 
 proc connect_supplies {} {
@@ -253,4 +279,14 @@ proc connect_supplies {} {
 
 proc save_stage {name} {
   write_db $::stage_dir/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+
+# A derivative's own file sets what differs from the base
+set flow_variant [flow_env FLOW_VARIANT ""]
+if {$flow_variant ne ""} {
+  source $flow_dir/$flow_variant.tcl
 }

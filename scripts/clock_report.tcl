@@ -16,6 +16,9 @@ read_corner_liberty $corner
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform_rc
+if {$via_resistance eq "lef"} {
+  set_lef_via_resistance
+}
 set_wire_rc -signal -resistance $wire_res_signal -capacitance $wire_cap_signal
 set_wire_rc -clock -resistance $wire_res_clock -capacitance $wire_cap_clock
 switch $parasitics {
