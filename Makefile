@@ -57,8 +57,11 @@ signoff-bench:
 signoff-early: $(BUILD)/flow/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff_early -j $(THREADS)
 
-.PHONY: ci
-ci: signoff-bench place check-floorplan equiv-place signoff-early
+.PHONY: ci ci-level
+ci: ci-level
+	$(MAKE) c8-ci-level
+
+ci-level: signoff-bench place check-floorplan equiv-place signoff-early
 
 # Feed points of the top level's TopMetal2 straps, generated from the routed database
 signoff/noc_router.power.toml: $(BUILD)/flow/6_final.odb scripts/power_sources.tcl
@@ -90,7 +93,7 @@ define database_checks
 	@echo "checks of $(2): clock figures"
 	@mkdir -p $(1)/reports
 	@for corner in slow fast; do \
-	  BUILD=$(BUILD) FLOW_OUT=$(1) SDC=$(SDC_FUNC) THREADS=$(THREADS) CLOCK_STAGE=6_final \
+	  BUILD=$(BUILD) FLOW_OUT=$(1) SDC=$(SDC_FUNC) THREADS=$(THREADS) FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_STAGE=6_final \
 	  PARASITICS=extracted CORNER=$$corner CLOCK_REPORT=$(1)/reports/clock_6_final_$$corner.rpt \
 	  $(PNR) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(1)/clock_$$corner.log 2>&1 \
 	  || { tail -n 30 $(1)/clock_$$corner.log; exit 1; }; \
@@ -126,6 +129,41 @@ signoff: gds final-picture check-floorplan equiv-place
 	$(MAKE) eco2-gds eco2-equiv
 	$(MAKE) checks-eco2
 	$(MAKE) eco2-signoff
+	$(MAKE) signoff-c8
+
+# ============================================================================
+# Eight-connection derivative
+# ============================================================================
+
+# The same RTL at NUM_CONN = 8, in its own build folder and outline, with its
+# own settings file and sign-off configuration. Any target of the base runs
+# on it as c8-TARGET.
+C8_BUILD := build/noc_router_c8
+C8_MAKE  := $(MAKE) BUILD=$(C8_BUILD) NUM_CONN=8 FLOW_VARIANT=noc_router_c8 \
+            SIGNOFF_CONFIG=signoff/noc_router_c8.toml
+
+c8-%: FORCE
+	$(C8_MAKE) $*
+
+.PHONY: signoff-c8 checks-c8 handoff-c8
+signoff-c8:
+	$(C8_MAKE) gds final-picture check-floorplan equiv-place
+	$(C8_MAKE) checks
+	signoff run signoff/noc_router_c8.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+
+checks-c8:
+	$(C8_MAKE) checks
+
+handoff: handoff-c8
+handoff-c8:
+	$(C8_MAKE) $(C8_BUILD)/handoff/noc_router/sha256sums.txt
+
+# Feed points of the derivative's grid, generated from its routed database
+signoff/noc_router_c8.power.toml: $(C8_BUILD)/flow/6_final.odb scripts/power_sources.tcl
+	DATABASE=$< OUTPUT=$@ $(PNR) -exit -no_init -threads $(THREADS) scripts/power_sources.tcl
+
+runs/layout_c8.png: $(C8_BUILD)/flow/final.png
+	convert $< -resize 900x -colors 64 PNG8:$@
 
 # Table of the last whole sign-off of each database, generated for runs/
 SUMMARY_RUN ?= Runs of make signoff.
@@ -136,4 +174,5 @@ signoff-summary:
 	  build/signoff/noc_router/report.json:$(FLOW_OUT)/6_final.def \
 	  build/signoff/noc_router_eco1/report.json:$(ECO1_DIR)/6_final.def \
 	  build/signoff/noc_router_eco2/report.json:$(ECO2_DIR)/6_final.def \
+	  build/signoff/noc_router_c8/report.json:$(C8_BUILD)/flow/6_final.def \
 	  --title "Sign-off figures of each database" --run "$(SUMMARY_RUN)" --output runs/signoff-summary.rst
