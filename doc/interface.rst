@@ -66,7 +66,7 @@ cycles needs K of at least 4 + *p* (the specification, section 4.2).
   flits.
 - Each guaranteed connection is shaped by the sender to its programmed rate
   and burst, and the burst is at most the guaranteed queue size less K (25 at
-  ``NUM_CONN`` = 6).
+  ``NUM_CONN`` = 6, other sizes in the specification, section 2.1).
 
 With these rules a best-effort backlog takes the input's credit window down
 to K and no lower, and the sender's guaranteed flits keep K credits. A sender
@@ -172,7 +172,9 @@ zero and are ignored on write.
    ===============  ======  ==========  =============================================================
 
 The reset value of 0x083 is shown for ``NUM_CONN`` = 6. Offsets 0x020 + 4q for
-q at or above ``NUM_CONN``, and every offset not listed, are unmapped.
+q at or above ``NUM_CONN``, and every offset not listed, are unmapped. The
+specification, section 2.1, gives every register range and value that follows
+``NUM_CONN`` at 6 and at 8.
 
 .. table:: Connection table entry
 

@@ -75,7 +75,93 @@ own token bucket, deadline and slack registers and a share of every output's
 earliest-deadline comparison, and the crossbar, queues and link stages are
 fixed at five ports of 78 bits. The planned size is therefore the measured
 one, 47,597 logic cells at the frozen RTL. Each guaranteed queue holds 32
-slots. Figures below that depend on the size are given for 6.
+slots. Figures elsewhere in this document that depend on the size are given
+for 6. Section 2.1 gives each of them at 6 and at 8.
+
+2.1 Figures that depend on NUM_CONN
+-----------------------------------
+
+The derivative ``noc_router_c8`` is the same RTL at ``NUM_CONN`` = 8,
+selected by the define ``RTR_NUM_CONN`` (6 when it is not set). The figures
+and rules that follow ``NUM_CONN`` are given below at both sizes. The
+best-effort queue (64 slots, 192 to 255), the connection table of 16
+entries, the flit pipeline, the credit loop of 7 cycles and K = 7 are the
+same at either size. The outline and layout figures of this document are the
+base's.
+
+The queues and the credit window follow the guaranteed queue size S.
+
+.. table:: Queues and credits by NUM_CONN
+
+   ================================================  ==========================  ======  ======
+   figure                                            rule                        at 6    at 8
+   ================================================  ==========================  ======  ======
+   guaranteed queues of an input                     ``NUM_CONN``                6       8
+   queues of an input, with best effort              ``NUM_CONN`` + 1            7       9
+   guaranteed queue size S, slots                    floor(192 / ``NUM_CONN``)   32      24
+   credits held upstream after reset, queues empty   S (section 4.2)             32      24
+   largest burst a sender may shape to, flits        S - K (section 4.2)         25      17
+   cycles to fill a queue at rate r without credit   about S / r (section 11)    32 / r  24 / r
+   ================================================  ==========================  ======  ======
+
+The registers of the interface specification, section 3.2, that follow
+``NUM_CONN`` are given below. Offsets at or above 0x020 + 4 x ``NUM_CONN`` up
+to 0x07F are unmapped.
+
+.. table:: Registers by NUM_CONN
+
+   ===========================================  ==============================  ==============================
+   register or field                            at 6                            at 8
+   ===========================================  ==============================  ==============================
+   queue registers of input p, 0x020 + 4q       0x020 to 0x037                  0x020 to 0x03F
+   queue index of a guaranteed table entry      0 to 5, 6 to 15 refused         0 to 7, 8 to 15 refused
+   0x083, guaranteed queue empty flags          bits 5 to 0, reset 0x1_003F     bits 7 to 0, reset 0x1_00FF
+   0xE00, identification                        0x52A1_0506                     0x52A1_0508
+   ===========================================  ==============================  ==============================
+
+The logic that follows ``NUM_CONN`` is given below, counted from the RTL.
+
+.. table:: Logic by NUM_CONN
+
+   =================================================  ======================================  ======  ======
+   item                                               rule                                    at 6    at 8
+   =================================================  ======================================  ======  ======
+   token buckets of an input                          ``NUM_CONN``                            6       8
+   flops of one guaranteed queue                      85 regulator, 27 + w queue manager,     119     118
+                                                      1 allocator (w: occupancy count bits)
+   flops of all guaranteed queues                     5 x ``NUM_CONN`` queues                 3,570   4,720
+   clock gates in all                                 4 a queue, 1 an input                   125     165
+   offer register of an input, bits                   31 + ``NUM_CONN``                       37      39
+   slack comparators of an input's offer selection    one a pair of heads                     15      28
+   deadline comparators of an input's next offer      one a head                              6       8
+   head wires from the regulators to the allocator    38 a head (17 slack, 16 deadline,       1,140   1,520
+                                                      3 route, 2 ready)
+   =================================================  ======================================  ======  ======
+
+The flops of the guaranteed queues account for the whole difference of 1,150
+flops between the two sizes. The other 4,975 flops do not depend on
+``NUM_CONN``.
+
+Synthesis of the RTL at commit a6ca0cf gives the counts below. The base's
+netlist there is the one of release 1.0. Logic cells include the flops and
+clock gates, and cells in all add the buffers, 2 tie cells and the 15 SRAMs.
+
+.. table:: Synthesis by NUM_CONN
+
+   ===============================  ============  ============
+   figure                           at 6          at 8
+   ===============================  ============  ============
+   logic cells                      47,597        58,412
+   buffers                          2,091         3,205
+   flops                            8,545         9,695
+   clock gates                      125           165
+   cells in all                     49,705        61,634
+   standard-cell area, um2          807,614.9     970,656.7
+   ===============================  ============  ============
+
+At 8 the testbench's workload run measures the same output throughput
+(8,533.1 Mb/s) and idle latency (7 cycles) as at 6, in sign-off's bench
+check of ``noc_router_c8``.
 
 3 Units
 =======
