@@ -398,9 +398,6 @@ passed. With the Liberty that sign-off reads it states 7.367 ns.
   section 2 shows, and the kit's cell Liberty. It differs from sign-off in
   both directions, +0.528 against +0.635 ns in the base and +0.318 against
   +0.263 ns with both changes.
-- The database with both changes has no passing whole sign-off. Its run
-  failed the design check on the stale testbench copy, and must be repeated
-  with a current copy.
 - The delay ratios of section 2 were not measured again on the current
   database with both changes.
 - The view writer leaves out exceptions with ``-through`` or ``-to``, which
@@ -408,3 +405,9 @@ passed. With the Liberty that sign-off reads it states 7.367 ns.
   exception is of that kind, so the port arcs do not depend on them.
 - No top-level session has read these views, so the reading of section 6
   is unchecked.
+
+The whole sign-off of the database with both changes, which failed on the
+stale testbench copy (section 1), is closed. Run again with a current copy
+at commit f21767c, it gave SIGNOFF PASS on the DEF of these views
+(682f6a0756da), and so did the release run of commit 4374658 (run records
+*Sign-off at every level*, section 5, and *Release 1.0*, sections 2 and 3).
