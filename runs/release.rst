@@ -20,7 +20,8 @@ threads::
 
 The command synthesised the frozen RTL, laid out the base to GDS, applied
 backlog promotion and then the credit reserve to the routed databases,
-proved each routed netlist equal to its RTL, ran the project's checks of
+compared the base's placed netlist and each late change's routed netlist
+with its RTL (section 2 gives what this proves), ran the project's checks of
 each database (floorplan, scan and layer check, clock report at slow and
 fast, scan shift of every chain, four-state reset check) and the whole
 sign-off of each configuration with the release bars, under which any open
@@ -46,6 +47,38 @@ database::
    SCAN SHIFT PASS
    XCHECK PASS
 
+Equivalence with the RTL passed in every run, but not by proof alone.
+Sign-off's ``rtl`` check proved every compare point of each routed netlist
+but ten, the next states of the single- and double-error flags of the five
+input stages (``g_port[N].u_input.single_error_q`` and ``double_error_q``).
+Its proof left these undecided, so they rest on 64 random runs of 20,000
+cycles, which found no difference. The base's run printed::
+
+   PASS  rtl          7 of 7 items passed, 624 s
+           note: not a full proof: 10 of 30049 compare points rest on 20000 random cycles (g_port[0].u_input.double_error_q, g_port[0].u_input.single_error_q, g_port[1].u_input.double_error_q and 7 more)
+
+The same ten registers are listed as undecided in the points list of each
+of the three runs. The figures of the check are given below.
+
+.. table:: Sign-off's rtl check by database
+
+   =================  ================  =================  ==============  =========
+   database           points proved     registers proved   outputs         on random
+                                        (next state)       proved          runs
+   =================  ================  =================  ==============  =========
+   base               30,039 of 30,049  8,535 of 8,545     434 of 434      10
+   backlog promotion  30,039 of 30,049  8,535 of 8,545     434 of 434      10
+   both changes       30,063 of 30,073  8,543 of 8,553     434 of 434      10
+   =================  ================  =================  ==============  =========
+
+The check's logs give no cause for the ten. Both flags are registered
+straight from the ECC check's parity and syndrome trees. Sign-off's
+``equiv`` check proved every register of each routed netlist, these ten
+included, equal to the synthesized netlist of its RTL, so what stays
+unproved is their synthesis from the RTL. The project's own equivalence
+runs passed, but they compare only the 434 outputs and 3,980 macro inputs
+and leave registers unpaired, so they do not decide these ten either.
+
 3 Databases against the recorded runs
 =====================================
 
@@ -66,6 +99,7 @@ of the recorded runs (``signoff-summary.rst``), as their SHA-256 shows.
 =========
 
 - The lock check, for the reason given in section 1.
+- A proof of the ten error flags against the RTL (section 2).
 - Density and the kit's extra DRC rules, which the sign-off command leaves
   out at this size, and the inside of the SRAMs in DRC and LVS (black
   boxes).
