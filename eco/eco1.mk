@@ -84,10 +84,10 @@ eco1-equiv: $(ECO1_DIR)/6_final.v $(ECO1_RTL)
 ECO1_TB_DIR := $(ECO1_DIR)/tb
 ECO1_TB_BIN := $(ECO1_TB_DIR)/obj/V$(TB_TOP)
 
-$(ECO1_TB_BIN): $(ECO1_RTL) $(ECO1_TB)
+$(ECO1_TB_BIN): $(ECO1_RTL) $(ECO1_TB) $(ECO1_TB_DIR)/bench_defines.txt
 	@mkdir -p $(ECO1_TB_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  -I$(ECO1_SRC)/tb --top-module $(TB_TOP) -Mdir $(ECO1_TB_DIR)/obj \
+	  -I$(ECO1_SRC)/tb $(addprefix +define+,$(TB_DEFINES)) --top-module $(TB_TOP) -Mdir $(ECO1_TB_DIR)/obj \
 	  $(ECO1_RTL) $(KIT_MODELS) $(addprefix $(ECO1_SRC)/,$(TB_FILES)) > $(ECO1_TB_DIR)/build.log 2>&1 \
 	  || (tail -n 30 $(ECO1_TB_DIR)/build.log; exit 1)
 

@@ -59,10 +59,10 @@ ECO2_BENCH_DIR  := $(ECO2_DIR)/tb
 ECO2_BENCH_BIN  := $(ECO2_BENCH_DIR)/obj/V$(TB_TOP)
 ECO2_BENCH_RUNS := $(BENCH_RUNS)
 
-$(ECO2_BENCH_BIN): $(ECO2_RTL) $(ECO2_TB)
+$(ECO2_BENCH_BIN): $(ECO2_RTL) $(ECO2_TB) $(ECO2_BENCH_DIR)/bench_defines.txt
 	@mkdir -p $(ECO2_BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  -I$(ECO2_SRC)/tb --top-module $(TB_TOP) -Mdir $(ECO2_BENCH_DIR)/obj \
+	  -I$(ECO2_SRC)/tb $(addprefix +define+,$(TB_DEFINES)) --top-module $(TB_TOP) -Mdir $(ECO2_BENCH_DIR)/obj \
 	  $(ECO2_RTL) $(KIT_MODELS) $(addprefix $(ECO2_SRC)/,$(TB_FILES)) > $(ECO2_BENCH_DIR)/build.log 2>&1 \
 	  || (tail -n 30 $(ECO2_BENCH_DIR)/build.log; exit 1)
 
