@@ -5,10 +5,15 @@
 include = ["signoff/noc_router_c8.limits.toml", "signoff/noc_router_c8.power.toml"]
 design  = "design_c8.json"
 
+# The build folder can be pointed at another database (-D build=FOLDER) to
+# hold it to the derivative's limits
+[vars]
+build = "build/noc_router_c8"
+
 [files]
-synth = "build/noc_router_c8/synth/1_synth.v"
-def   = "build/noc_router_c8/flow/6_final.def"
-gds   = "build/noc_router_c8/flow/6_final.gds"
+synth = "$build/synth/1_synth.v"
+def   = "$build/flow/6_final.def"
+gds   = "$build/flow/6_final.gds"
 
 # Kit memories
 [[macro]]
