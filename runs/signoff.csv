@@ -15,6 +15,22 @@ noc_router,setup_slack_ns,0.635119
 noc_router,synth_cells,49690
 noc_router,timed_endpoints,50818
 noc_router,wire_length_um,5.18567e+06
+noc_router_c8,bench_cycles,16092
+noc_router_c8,bench_idle_latency_cycles,7
+noc_router_c8,bench_output_payload_mbps,8533.1
+noc_router_c8,cell_area_um2,1.25785e+06
+noc_router_c8,core_area_um2,4.82888e+06
+noc_router_c8,die_area_um2,4.95007e+06
+noc_router_c8,excepted_endpoints,17202
+noc_router_c8,exceptions,30
+noc_router_c8,hold_slack_ns,0.091096
+noc_router_c8,max_delays_ns,7.5
+noc_router_c8,period_ns,7.5
+noc_router_c8,power_mw,121.331
+noc_router_c8,setup_slack_ns,0.657788
+noc_router_c8,synth_cells,61619
+noc_router_c8,timed_endpoints,57818
+noc_router_c8,wire_length_um,6.09135e+06
 noc_router_eco1,bench_cycles,16092
 noc_router_eco1,bench_idle_latency_cycles,7
 noc_router_eco1,bench_output_payload_mbps,8533.1
