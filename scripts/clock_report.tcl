@@ -101,10 +101,46 @@ puts $report [format "\n%-30s %9s ns" "setup WNS" [sta::format_time [sta::worst_
 puts $report [format "%-30s %9s ns" "setup TNS" [sta::format_time [sta::total_negative_slack_cmd max] 3]]
 puts $report [format "%-30s %9s ns" "hold WNS" [sta::format_time [sta::worst_slack_cmd min] 3]]
 puts $report [format "%-30s %9s ns" "hold TNS" [sta::format_time [sta::total_negative_slack_cmd min] 3]]
+
+# ----------------------------------------------------------------------------
+# SRAM inputs by pin group
+# ----------------------------------------------------------------------------
+
+# The advance must leave the SRAM input hold and the write setup met
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+foreach pin $sram_pins {
+  if {![regexp {/([A-Z_]+)(\[[0-9]+\])?$} [get_full_name $pin] -> group] || [string match *_CLK $group]} {
+    continue
+  }
+  foreach {kind property} {setup slack_max hold slack_min} {
+    set slack [get_property $pin $property]
+    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+      continue
+    }
+    if {![info exists worst($kind,$group)] || $slack < $worst($kind,$group)} {
+      set worst($kind,$group) $slack
+    }
+  }
+}
+puts $report [format "\n%-30s %9s %9s" "SRAM input" "setup ns" "hold ns"]
+set groups {}
+foreach key [array names worst] {
+  lappend groups [lindex [split $key ,] 1]
+}
+foreach group [lsort -unique $groups] {
+  set figures {}
+  foreach kind {setup hold} {
+    if {[info exists worst($kind,$group)]} {
+      lappend figures [format %.3f $worst($kind,$group)]
+    } else {
+      lappend figures ..
+    }
+  }
+  puts $report [format "%-30s %9s %9s" $group {*}$figures]
+}
 close $report
 puts [exec cat $output]
 
-set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
 report_checks -path_delay min -to $sram_pins -group_path_count 5 -format full_clock_expanded \
   -digits 3 > [file rootname $output]_sram_hold.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 \
