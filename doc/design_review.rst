@@ -180,3 +180,42 @@ worked through the grant loop before it was applied.
          offer slot, or count as targeting the                guaranteed head is eligible, and a          guaranteed flits spend it)
          output and hold back other inputs.                   refused offer does not count as targeting.
    ====  =========================================  ========  ==========================================  ==================================
+
+6 Review of the eight-connection derivative
+===========================================
+
+The plan of the derivative at ``NUM_CONN`` = 8 and its limits were reviewed
+against the requirements, the plan and the records of release 1.0. The cell
+ceiling, the SRAM area, the pin channels, the bridge column, the queue sizes
+against the credit round trip, the depth of the grant loop and the limits
+shared with the base held. The three findings below were fixed in the plan
+and the limits before the derivative was laid out.
+
+.. table:: Findings on the derivative
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix                                         covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   D1    The planned outline added margins to a     medium    The outline is derived from the             floorplan check of the derivative:
+         3.5:1 core, giving a die of 4,136 x                  derivative's own synthesis by the flow's    aspect 3.491, utilisation 46.00%,
+         1,198 um (3.452:1), outside the aspect               rule, which keeps the die at 3.5:1, and is  edges 442.6 and 443.0 um free
+         check of 3.5 within 1%.                              frozen at 309 rows of 8,613 sites (die      (run record *Layout of
+                                                              4,157.28 x 1,190.70 um, 4.950 mm2).         noc_router_c8*, section 2)
+   D2    The first placement at 8, with the early   high      Routing is named the derivative's main      placement estimate 8 tracks on 8
+         settings, overflowed 384 tracks with its             risk. The base's final settings were        edges, final global route 0 edges,
+         tightest gcell at 99%. The offer                     taken first and the congestion map read     0 router violations (*Layout of
+         selection grows from 15 to 28 comparators            before any remedy. The map showed single    noc_router_c8*, section 3); routed
+         an input and 1,520 head wires reach the              edges at the crossbar's read-data inputs    sign-off PASS, setup +0.658 ns
+         allocator, while the band grows 5% for               and none in the allocator field, so none    (*Sign-off of noc_router_c8*)
+         23% more logic.                                      of the plan's remedies was needed.
+   D3    With only a maximum of 5.0 mm2, a build    medium    The outline goal is 4.85 to 5.0 mm2, around  the derivative's goals pass at
+         left at the default ``NUM_CONN`` of 6                the outline that synthesis at 8 gives.      4.950 mm2; the base's database held
+         (4.59 mm2, the same bench figures) would                                                         to the derivative's limits fails
+         pass every limit under the derivative's                                                          ``die_area_um2/min`` at 4.591 mm2
+         name.                                                                                            (*Sign-off of noc_router_c8*,
+                                                                                                          section 4)
+   ====  =========================================  ========  ==========================================  ==================================
+
+The outline of the derivative lies 1.0% below the goal's maximum, because
+its synthesis gives 1.5% more cell area than the plan's figure of 956,105
+um2.
