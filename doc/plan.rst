@@ -86,8 +86,8 @@ selected by the define ``RTR_NUM_CONN`` (6 when it is not set). The figures
 and rules that follow ``NUM_CONN`` are given below at both sizes. The
 best-effort queue (64 slots, 192 to 255), the connection table of 16
 entries, the flit pipeline, the credit loop of 7 cycles and K = 7 are the
-same at either size. The outline and layout figures of this document are the
-base's.
+same at either size. The layout figures of this document are the base's,
+apart from the derivative's outline in section 7.
 
 The queues and the credit window follow the guaranteed queue size S.
 
@@ -584,6 +584,23 @@ report, a review or a failing test.
    ========  ======================  ================
    die       4,008.48 x 1,145.34     4,591,072
    core      3,985.44 x 1,122.66     4,474,294
+   ========  ======================  ================
+
+The derivative ``noc_router_c8`` takes the same rule from its own first
+synthesis at ``NUM_CONN`` = 8 (970,998 um2 of cells with the tie cells, and
+the same SRAMs). Its outline is frozen as 309 rows of 8,613 sites in its
+layout settings and given below. The arrangement, the pin edges, the grid
+and its pitch are the base's, scaled to the longer core. The north edge
+keeps 442.7 um free for the CPU and DMA pins, and the south edge 295.1 um
+for flash and SDRAM and 147.6 um for the bridge pins.
+
+.. table:: Outline of the derivative
+
+   ========  ======================  ================
+   outline   width x height um       area um2
+   ========  ======================  ================
+   die       4,157.28 x 1,190.70     4,950,073
+   core      4,134.24 x 1,168.02     4,828,875
    ========  ======================  ================
 
 The grid uses Metal5 and TopMetal1. TopMetal1 straps run north to south over
