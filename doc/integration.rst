@@ -203,10 +203,11 @@ block.
 7 Hand-off files
 ================
 
-``make handoff`` builds the views of two databases, each in a folder of its
-own. ``build/noc_router/handoff/noc_router`` holds the base and
+``make handoff`` builds the views of three databases, each in a folder of its
+own. ``build/noc_router/handoff/noc_router`` holds the base,
 ``build/noc_router/handoff/noc_router_eco2`` the database with both late
-changes. Each folder holds the files below.
+changes, and ``build/noc_router_c8/handoff/noc_router`` the eight-connection
+derivative (section 9). Each folder holds the files below.
 
 .. table:: Hand-off files of one database
 
@@ -278,3 +279,52 @@ tree are the same in every database, so the choice changes nothing in the
 top level's floorplan, power grid or clock tree. Software sees the difference
 at global register 0xE01, which holds the reserve with the second change and
 reads zero without it (interface specification, section 3.2).
+
+9 Eight-connection derivative
+=============================
+
+``noc_router_c8`` is the same design at ``NUM_CONN`` = 8, with eight
+guaranteed queues of 24 slots an input. Its ports, their order along each
+edge, its layers, grid pitch, clocks, modes and timing budgets are the
+base's. It is a separate hard block with its own outline, so a top level
+takes one or the other. Its hand-off files are in
+``build/noc_router_c8/handoff/noc_router`` and keep the base's file names,
+because the top module is ``noc_router`` in both.
+
+The figures that differ from the base are given below. Clock figures and
+drop come from the derivative's whole sign-off, recorded in
+runs/signoff.csv, and the SRAM advance from the flow's clock report of its
+routed database (run record *Layout of noc_router_c8*).
+
+.. table:: Figures of the derivative that differ from the base
+
+   ======================================  ======================  ======================
+   figure                                  base                    derivative
+   ======================================  ======================  ======================
+   outline                                 4,008.48 x 1,145.34 um  4,157.28 x 1,190.70 um
+   north pin channel, x from the core      1,857.07 to 2,150.88    1,857.07 to 2,299.68
+   south pin channel, x from the core      1,857.07 to 2,052.96    1,857.07 to 2,152.32
+   bridge pin zone, x from the core        3,898.67 to 3,996.96    3,998.03 to 4,145.76
+   ``clk`` insertion, slow / typ / fast    2.438, 1.532, 1.029 ns  2.520, 1.597, 1.085 ns
+   ``clk`` port skew, slow / typ / fast    0.071, 0.054, 0.046 ns  0.094, 0.057, 0.041 ns
+   ``cfg_clk`` insertion, slow / typ / f.  0.436, 0.272, 0.182 ns  0.373, 0.235, 0.155 ns
+   ``cfg_clk`` port skew, slow             0.002 ns                0.003 ns
+   ``clk`` register skew, slow             0.195 ns                0.221 ns
+   SRAM advance, slow                      0.923 to 1.034 ns       0.921 to 1.088 ns
+   SRAM advance, fast                      0.398 to 0.447 ns       0.457 to 0.510 ns
+   workload power, typical                 113.1 mW                121.3 mW
+   TopMetal1 straps, ``VDD`` / ``VSS``     ..                      71 / 70
+   feed points, ``VDD`` / ``VSS``          745 / 738               840 / 766
+   static drop, ``VDD``                    0.054% (0.651 mV)       0.077% (0.919 mV)
+   static drop, ``VSS``                    0.063% (0.754 mV)       0.056% (0.668 mV)
+   setup slack at sign-off, slow           +0.635 ns               +0.658 ns
+   hold slack at sign-off, fast            +0.099 ns               +0.091 ns
+   ======================================  ======================  ======================
+
+The feed model is the base's, with TopMetal2 straps every 100 um a net from
+y = 36.34 um, 12 for each net on the taller outline
+(``signoff/noc_router_c8.power.toml``). The top level may drop at most
+35.1 mV on ``VDD`` and 35.3 mV on ``VSS`` above the derivative's own drop.
+The sender rules of section 3 hold with K = 7, and the largest burst that a
+sender may shape a guaranteed connection to is 17 flits (24 slots less K),
+against 25 in the base. Neither late change is applied to the derivative.
