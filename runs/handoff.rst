@@ -388,11 +388,12 @@ passed. With the Liberty that sign-off reads it states 7.367 ns.
 9 Open items
 ============
 
-- The layout stages read the kit's cell Liberty (revision 0.1.4), while
-  sign-off and the views read the platform's copy (revision 0.1.3). The
-  layout is frozen, so the stages keep the kit's revision. In the view
-  sessions the kit's revision gives the block 0.14 ns less setup slack at
-  slow (section 8).
+- The layout stages of the base and both late changes read the kit's cell
+  Liberty (revision 0.1.4), while sign-off and the views read the platform's
+  copy (revision 0.1.3). Those layouts are frozen, so their stages keep the
+  kit's revision. In the view sessions the kit's revision gives the block
+  0.14 ns less setup slack at slow (section 8). The derivative's stages read
+  the platform's copy (section 10).
 - The flow's own extracted timing (``final_timing.rpt``,
   ``eco2_timing.rpt``) uses the vias at a tenth of their resistance, as
   section 2 shows, and the kit's cell Liberty. It differs from sign-off in
@@ -411,3 +412,31 @@ stale testbench copy (section 1), is closed. Run again with a current copy
 at commit f21767c, it gave SIGNOFF PASS on the DEF of these views
 (682f6a0756da), and so did the release run of commit 4374658 (run records
 *Sign-off at every level*, section 5, and *Release 1.0*, sections 2 and 3).
+
+10 Views of the derivative
+==========================
+
+``make handoff`` also builds the views of ``noc_router_c8`` in
+``build/noc_router_c8/handoff/noc_router``, with the same scripts, one
+extraction and one session a corner. They were built at commit 09220f5 from
+the database that the derivative's recorded sign-off read (run record
+*Sign-off of noc_router_c8*) in 31 seconds. The wire capacitance of each
+corner SPEF is given below against sign-off's.
+
+.. table:: Wire capacitance of the derivative by corner
+
+   ==========  =====  ==========  ===========
+   corner      scale  views pF    sign-off pF
+   ==========  =====  ==========  ===========
+   slow        1.12   1,038.3     990.5
+   typical     1.00   927.0       884.4
+   fast        0.88   815.8       778.2
+   ==========  =====  ==========  ===========
+
+The router's extractor again finds 4.8% more capacitance than sign-off's.
+The view sessions read +0.502 ns of setup at slow and +0.066 ns of hold at
+fast, against sign-off's +0.658 and +0.091 ns. The derivative's layout
+stages already time with the platform's cell Liberty and the LEF's via
+resistance, so this gap comes from the extraction alone. The port arcs of
+the derivative's views were not compared with sign-off's port slacks item by
+item, as section 4 does for the base.
