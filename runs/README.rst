@@ -91,6 +91,8 @@ fan-out.
    ``c8-layout.rst``         synthesis, outline and layout of the
                              eight-connection derivative
    ``c8-signoff.rst``        sign-off and project checks of the derivative
+   ``bench-c8.rst``          testbench, patched copies and mutant draws at
+                             eight connections
    ========================  ==================================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of
