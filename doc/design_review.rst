@@ -208,9 +208,9 @@ and the limits before the derivative was laid out.
          an input and 1,520 head wires reach the              edges at the crossbar's read-data inputs    sign-off PASS, setup +0.658 ns
          allocator, while the band grows 5% for               and none in the allocator field, so none    (*Sign-off of noc_router_c8*)
          23% more logic.                                      of the plan's remedies was needed.
-   D3    With only a maximum of 5.0 mm2, a build    medium    The outline goal is 4.85 to 5.0 mm2, around  the derivative's goals pass at
-         left at the default ``NUM_CONN`` of 6                the outline that synthesis at 8 gives.      4.950 mm2; the base's database held
-         (4.59 mm2, the same bench figures) would                                                         to the derivative's limits fails
+   D3    With only a maximum of 5.0 mm2, a build    medium    The outline goal is 4.85 to 5.0 mm2,        the derivative's goals pass at
+         left at the default ``NUM_CONN`` of 6                around the outline that synthesis at 8      4.950 mm2; the base's database held
+         (4.59 mm2, the same bench figures) would             gives.                                      to the derivative's limits fails
          pass every limit under the derivative's                                                          ``die_area_um2/min`` at 4.591 mm2
          name.                                                                                            (*Sign-off of noc_router_c8*,
                                                                                                           section 4)
