@@ -200,3 +200,15 @@ Mutant 106 stays a survivor of the default draw unless the check's proof
 closes it. The hand-made mutants stand for the drawn ones, which are applied
 by the check to its own netlist of the RTL, so the counts above are the
 check's word on them.
+
+8 Derivative at eight connections
+=================================
+
+The derivative's draws differ from the base's, because its RTL elaborates
+with eight queues an input. The default draw of its recorded sign-off left
+one survivor, mutant 4, an inverted slack bit in the offer selection's
+compare of queues 0 and 6 of the flash input. The head-order case added to
+``buckets`` catches it, and both draws then caught 30 of 30 and 20 of 20
+(run record *Testbench at eight connections*, section 5). The release 1.1
+run repeated the default draw with the same result, and its base draw still
+leaves mutant 106 as above.
