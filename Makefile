@@ -21,6 +21,7 @@ FORCE:
 -include tests/tests.mk
 -include eco/eco1.mk
 -include eco/eco2.mk
+-include eco/eco1_metal.mk
 
 # ============================================================================
 # Late changes
@@ -129,6 +130,9 @@ signoff: gds final-picture check-floorplan equiv-place
 	$(MAKE) eco2-gds eco2-equiv
 	$(MAKE) checks-eco2
 	$(MAKE) eco2-signoff
+	$(MAKE) eco1-metal-gds eco1-metal-equiv
+	$(MAKE) checks-eco1-metal
+	$(MAKE) eco1-metal-signoff
 	$(MAKE) signoff-c8
 
 # ============================================================================
@@ -174,5 +178,6 @@ signoff-summary:
 	  build/signoff/noc_router/report.json:$(FLOW_OUT)/6_final.def \
 	  build/signoff/noc_router_eco1/report.json:$(ECO1_DIR)/6_final.def \
 	  build/signoff/noc_router_eco2/report.json:$(ECO2_DIR)/6_final.def \
+	  build/signoff/noc_router_eco1_metal/report.json:$(EM_DIR)/6_final.def \
 	  build/signoff/noc_router_c8/report.json:$(C8_BUILD)/flow/6_final.def \
 	  --title "Sign-off figures of each database" --run "$(SUMMARY_RUN)" --output runs/signoff-summary.rst
