@@ -131,3 +131,19 @@ checks-eco1-metal: eco1-metal-gds
 .PHONY: eco1-metal-signoff
 eco1-metal-signoff: $(EM_DIR)/6_final.gds $(ECO1_DIR)/synth/1_synth.v $(ECO1_RTL) $(ECO1_TB)
 	signoff run $(EM_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views time with the change's own settings, as its stages do
+EM_VIEWS := $(EM_DIR)/views
+$(EM_VIEWS)/%: export FLOW_VARIANT := noc_router_eco1_metal
+
+$(eval $(call views_rules,$(EM_DIR),$(EM_VIEWS)))
+$(eval $(call handoff_rules,$(EM_DIR),$(EM_VIEWS),noc_router_eco1_metal))
+$(EM_VIEWS)/stamps/extract.sha $(EM_VIEWS)/stamps/views.sha: STAMP_INPUTS += flow/noc_router_eco1_metal.tcl
+
+.PHONY: eco1-metal-views
+eco1-metal-views: $(EM_VIEWS)/noc_router.lef $(foreach corner,$(VIEW_CORNERS),$(EM_VIEWS)/noc_router_$(corner).lib)
+handoff: $(HANDOFF_DIR)/noc_router_eco1_metal/sha256sums.txt

@@ -48,6 +48,23 @@ noc_router_eco1,setup_slack_ns,0.525104
 noc_router_eco1,synth_cells,49783
 noc_router_eco1,timed_endpoints,50818
 noc_router_eco1,wire_length_um,5.19531e+06
+noc_router_eco1_metal,bench_cycles,16092
+noc_router_eco1_metal,bench_idle_latency_cycles,7
+noc_router_eco1_metal,bench_output_payload_mbps,8533.1
+noc_router_eco1_metal,cell_area_um2,1.04917e+06
+noc_router_eco1_metal,changed_cells,0
+noc_router_eco1_metal,core_area_um2,4.47429e+06
+noc_router_eco1_metal,die_area_um2,4.59107e+06
+noc_router_eco1_metal,excepted_endpoints,14902
+noc_router_eco1_metal,exceptions,30
+noc_router_eco1_metal,hold_slack_ns,0.099772
+noc_router_eco1_metal,max_delays_ns,7.5
+noc_router_eco1_metal,period_ns,7.5
+noc_router_eco1_metal,power_mw,113.123
+noc_router_eco1_metal,setup_slack_ns,0.64253
+noc_router_eco1_metal,synth_cells,49783
+noc_router_eco1_metal,timed_endpoints,50818
+noc_router_eco1_metal,wire_length_um,5.20591e+06
 noc_router_eco2,bench_cycles,16119
 noc_router_eco2,bench_idle_latency_cycles,7
 noc_router_eco2,bench_output_payload_mbps,8533.1
