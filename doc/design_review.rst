@@ -219,3 +219,46 @@ and the limits before the derivative was laid out.
 The outline of the derivative lies 1.0% below the goal's maximum, because
 its synthesis gives 1.5% more cell area than the plan's figure of 956,105
 um2.
+
+7 Review of backlog promotion in metal
+======================================
+
+The plan to make backlog promotion in metal alone on the release 1.0 base
+was reviewed against the requirements, the plan, the placement change's
+records and the base's spare placement. The five findings below were fixed
+in the plan before the change was made. The sections named under "covered
+by" are those of the run record *Backlog promotion in metal*.
+
+.. table:: Findings on the metal-only change
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix                                         covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   E1    A patch gate past the ready bit, on the    high      Only points that carry every use of the     pre-layout simulation, 12,899
+         offer register's side, changes only one              queue's ready bit are used: the placement   endpoints match the patched RTL;
+         of the held and granted branches, so a               change's points, or an input of their       it stopped attempt 2 on 23 token
+         queue would need two or more gates there             driver that carries the token term alone,   bits; the routed netlist is proved
+         and a missed branch fails equivalence.               taken at that driver's pin. Every moved     equivalent (run record *Backlog
+                                                              point is simulated again against the        promotion in metal*, section 2)
+                                                              patched RTL before the layout is touched.
+   E2    The setup loss had no estimate. Spares up  high      Each point's detour is estimated before     attempt table with estimated and
+         to 150 um away cost 0.43 ns of 0.528 ns              routing, the stages time with sign-off's    signed-off slack: -0.351 ns,
+         in the placement change's first trial,               Liberty and the LEF's via resistance, and   +0.615 ns once the patch gates
+         points here lie 250 to 350 um from their             attempts are ranked by sign-off's timing    left the late path, +0.643 ns at
+         cluster, and the flow read 0.1 to 0.2 ns             of the extracted database.                  twice the spacing (section 3);
+         below sign-off.                                                                                  whole sign-off PASS
+   E3    The router moves untouched wires and the   medium    Every untouched net, the clock included,    mask list Metal1 to Metal5 and
+         clock trunks, and the frozen clock_tree              is held as special wiring while the patch   Via1 to Via4, frozen checks pass;
+         item compares cells, places and sinks                nets are routed, the mask list comes from   clock figures 3.9 ps later
+         only, so a mask list from the patch nets             a layer-by-layer comparison of the GDS      insertion and 4.0 ps more skew
+         is short.                                            files, and sign-off's clock figures are     than the base's, listed as open
+                                                              compared with the base's.                   (sections 5 and 6)
+   E4    The spare count rested on 32 cells, but    medium    38 gates are counted, the kinds are         tally by input and spare table by
+         the change took 38, and each region holds            tallied by input before assignment, and a   region and kind, 40 spares used,
+         4 mux2 and 4 inverters for inputs with up            short input takes a nearer region's spares  no input short (section 2)
+         to five such points.                                 or budgets the extra stage.
+   E5    Antenna repair by diode or by removing     medium    Antennas are repaired by layer jumpers      one jumper on one net, 0 antenna
+         fill breaks the base layers, and long                alone, and a net still over the ratio is a  nets; sign-off's antenna check and
+         patch nets into drive-2 inputs are the               shortfall of the change.                    frozen base_layers pass (sections
+         likeliest to break the ratio.                                                                    4 and 5)
+   ====  =========================================  ========  ==========================================  ==================================

@@ -203,11 +203,15 @@ block.
 7 Hand-off files
 ================
 
-``make handoff`` builds the views of three databases, each in a folder of its
+``make handoff`` builds the views of four databases, each in a folder of its
 own. ``build/noc_router/handoff/noc_router`` holds the base,
-``build/noc_router/handoff/noc_router_eco2`` the database with both late
-changes, and ``build/noc_router_c8/handoff/noc_router`` the eight-connection
-derivative (section 9). Each folder holds the files below.
+``build/noc_router/handoff/noc_router_eco1_metal`` backlog promotion in metal
+(section 8), ``build/noc_router/handoff/noc_router_eco2`` the database with
+both late changes, and ``build/noc_router_c8/handoff/noc_router`` the
+eight-connection derivative (section 9). The metal change's views come from
+its own extraction with the technology LEF's via resistance and the cell
+Liberty that sign-off reads, as the derivative's do. Each folder holds the
+files below.
 
 .. table:: Hand-off files of one database
 
@@ -259,26 +263,59 @@ promotion, so no database holds the reserve alone.
 
 Neither change is approved yet. Backlog promotion awaits the customer's
 safety-case review. The credit reserve awaits the SDRAM controller's owner,
-whose input buffer shrank. The database to integrate depends on the approvals
-as follows, with the setup slack of each at sign-off (runs/signoff.csv).
+whose input buffer shrank. Backlog promotion also exists as a change in
+metal alone on the base (``noc_router_eco1_metal``, specification section
+9.1), which keeps the base's cells and fill in place and can therefore be
+taken after the base layers are committed. The database to integrate
+depends on the approvals and on their time as follows, with the setup slack
+of each at sign-off (runs/signoff.csv).
 
 .. table:: Database to integrate
 
-   =========================  ==========================  ==============================================  ===========
-   approved                   database                    files                                           setup slack
-   =========================  ==========================  ==============================================  ===========
-   neither                    base                        ``build/noc_router/handoff/noc_router``         +0.635 ns
-   backlog promotion only     backlog promotion (ECO 1)   ``build/noc_router/eco1``, GDS, netlist and     +0.525 ns
-                                                          SPEF only
-   both                       both changes (ECO 2)        ``build/noc_router/handoff/noc_router_eco2``    +0.263 ns
-   =========================  ==========================  ==============================================  ===========
+   ===============================  ============================  ===================================================  ===========
+   approved                         database                      files                                                setup slack
+   ===============================  ============================  ===================================================  ===========
+   neither                          base                          ``build/noc_router/handoff/noc_router``              +0.635 ns
+   backlog promotion, at any time   backlog promotion in metal    ``build/noc_router/handoff/noc_router_eco1_metal``   +0.643 ns
+   both, before the base layers     both changes (ECO 2)          ``build/noc_router/handoff/noc_router_eco2``         +0.263 ns
+   are committed
+   ===============================  ============================  ===================================================  ===========
 
-If the credit reserve alone is approved, the base is integrated until a
-database with the reserve alone exists. The pins, outline, grid and clock
-tree are the same in every database, so the choice changes nothing in the
-top level's floorplan, power grid or clock tree. Software sees the difference
-at global register 0xE01, which holds the reserve with the second change and
-reads zero without it (interface specification, section 3.2).
+The placement change of backlog promotion (``build/noc_router/eco1``, GDS,
+netlist and SPEF only, +0.525 ns) is the start of the database with both
+changes, and is not meant for integration alone, since the metal change
+gives the same function with more slack and without new cells. If the
+credit reserve alone is approved, the base is integrated until a database
+with the reserve alone exists. The credit reserve adds cells, so it can't
+be taken after the base layers are committed (specification section 9.1).
+
+The metal change's mask list, from a layer-by-layer comparison of its GDS
+with the base's (``make eco1-metal-masks``), is given below. Every other
+layer, TopVia1 and TopMetal1 included, is the base's.
+
+.. table:: Masks of the metal-only change
+
+   ==============  ===========  ==========================================
+   layer           GDS layer    shapes and vias that differ from the base
+   ==============  ===========  ==========================================
+   Metal1          8/0          385 shapes, 586 vias
+   Via1            19/0         586 vias
+   Metal2          10/0         1,416 shapes, 1,434 vias
+   Via2            29/0         848 vias
+   Metal3          30/0         1,262 shapes, 1,593 vias
+   Via3            49/0         745 vias
+   Metal4          50/0         1,127 shapes, 1,625 vias
+   Via4            66/0         880 vias
+   Metal5          67/0         573 shapes, 880 vias
+   ==============  ===========  ==========================================
+
+The pins, outline, grid and clock tree are the same in every database, so
+the choice changes nothing in the top level's floorplan, power grid or clock
+tree. The metal change's clock insertion is 3.9 ps later than the base's at
+the slow corner (2.442 against 2.438 ns) and 1.4 ps at the fast one, from
+the coupling of its new wires. Software sees the difference between the
+databases at global register 0xE01, which holds the reserve with the second
+change and reads zero without it (interface specification, section 3.2).
 
 9 Eight-connection derivative
 =============================

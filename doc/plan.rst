@@ -669,6 +669,68 @@ among them 8 spare flops on their existing clock leaves and chains, moved or
 resized no placed cell, and rerouted 303 nets. One AND level is added at the
 grant, and setup slack at sign-off falls from +0.525 ns to +0.263 ns.
 
+9.1 Backlog promotion in metal
+------------------------------
+
+The base is the database to integrate while backlog promotion awaits the
+safety-case review. Backlog promotion is also built as a change in metal
+alone on the release 1.0 base (``noc_router_eco1_metal``), so that it can
+still be taken once the base layers are committed. It keeps every cell of the
+base in its place, fill included, and changes wires and vias on Metal1 to
+Metal5 only. The RTL and the testbench are those of the placement change.
+
+Each of the base's eight spare regions holds 20 spare gates (4 each of
+nand2, nor2, inv, mux2 and a21o, all of drive 2) and 4 spare scan flops
+(``sg13g2_sdfrbpq_1``) on the ungated clock and in the chains. They are
+placed on a 12 um grid around the centroid of the region's logic, and every
+gate input is tied low by a tie cell of its own. The centres of the placed
+spares are given below.
+
+.. table:: Spare regions of the base
+
+   ============  ========  ========
+   region        x, um     y, um
+   ============  ========  ========
+   allocator     1,863     563
+   regulator 0   882       733
+   regulator 1   2,215     709
+   regulator 2   1,793     516
+   regulator 3   948       414
+   regulator 4   2,590     554
+   crossbar      2,076     520
+   config        333       595
+   ============  ========  ========
+
+The change has one patch gate for each of the 30 guaranteed queues. Each
+sits at an input of the gate that drives the queue's ready bit or
+eligibility term, on the input that carries the token term alone, so that
+it is off the late path of the grant loop and every use of the ready bit
+sees it. The patch ORs the full flag into that input (8 inverted ready bits
+and one term), clears the input while the queue is full (20 queues), or ORs
+the full and non-empty flags into the OR input of the ready bit's a21o (one
+queue). Where a gate needs the inverted full flag, a spare inverter makes
+it. The change uses 40 spares (16 a21o, 14 mux2 and 10 inverters), adds,
+removes, moves and resizes no cell, and routes 183 nets again. The mask
+list is Metal1 to Metal5 and Via1 to Via4. Setup slack at sign-off is +0.643
+ns, against +0.635 ns in the base. The clock's cells and wires are the
+base's, and the coupling of the new wires puts its mean insertion 3.9 ps
+later at the slow corner.
+
+The credit reserve can't be made in metal on this base. It took 112 gates
+(106 new cells and 6 spares) and 8 spare flops near the crossbar's credit
+counters, the allocator's offer registers and the register port, where the
+crossbar and configuration regions hold 40 spare gates and 8 spare flops,
+and none of the and2, or2, or4, xor2, xnor2 or buffer kinds that its mapping
+used (31 and2, 25 or2, 10 or4, 10 mux2, 5 xor2, 5 xnor2, 3 a21o and 17
+buffers of drive 4 and 8, besides 3 mux2 and 3 inverters taken from the
+spares). A base revision that is to take it in metal needs, in a region of
+its own beside the credit counters and the offer registers, about 130 spare
+gates of those kinds (about 35 and2, 30 or2, 12 or4, 15 mux2, 6 each of xor2
+and xnor2, 8 a21o and 8 inverters), 20 buffers of drive 4 to 8 for the
+flags that cross the allocator, and 12 spare scan flops on the ungated
+clock, which leaves a margin of about a sixth on the count that the change
+took.
+
 10 Protocol models
 ==================
 

@@ -440,3 +440,15 @@ stages already time with the platform's cell Liberty and the LEF's via
 resistance, so this gap comes from the extraction alone. The port arcs of
 the derivative's views were not compared with sign-off's port slacks item by
 item, as section 4 does for the base.
+
+11 Views of backlog promotion in metal
+======================================
+
+``make handoff`` also builds the views of the metal-only change (run record
+*Backlog promotion in metal*) in ``build/noc_router/handoff/noc_router_eco1_metal``,
+from the change's own extraction with the technology LEF's via resistance
+and the cell Liberty that sign-off reads, one corner a session, in 22
+seconds. The extraction gives 881.9, 787.5 and 693.0 pF of wire capacitance
+at the slow, typical and fast corners. The view sessions read +0.423 ns of
+setup at slow and +0.088 ns of hold at fast, against sign-off's +0.643 and
++0.100 ns. No top-level session has read these views.
