@@ -95,6 +95,17 @@ $(EM_DIR)/6_final.gds: $(EM_STAMPS)/gds.sha
 	  $(PYTHON_EXE) flow/gds.py > $(EM_DIR)/gds.log 2>&1 \
 	  || { tail -n 30 $(EM_DIR)/gds.log; rm -f $@; exit 1; }
 
+# Picture of the routed change, its patch nets highlighted (tie nets aside)
+$(EM_DIR)/patch.png: $(EM_DIR)/6_final.def scripts/patch_picture.tcl
+	@cat $(EM_DIR)/touched_nets.txt $(EM_DIR)/released_nets.txt | grep -v '_tie_' > $(EM_DIR)/patch_nets.txt
+	@BUILD=$(BUILD) DEF=$< NETS=$(EM_DIR)/patch_nets.txt IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui scripts/patch_picture.tcl > $(EM_DIR)/picture.log 2>&1 \
+	  || { tail -n 30 $(EM_DIR)/picture.log; exit 1; }
+	@test -s $@
+
+runs/layout_eco1_metal.png: $(EM_DIR)/patch.png
+	convert $< -resize 900x -colors 64 PNG8:$@
+
 .PHONY: eco1-metal eco1-metal-gds
 eco1-metal: $(EM_DIR)/6_final.odb
 eco1-metal-gds: $(EM_DIR)/6_final.gds

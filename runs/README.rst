@@ -117,7 +117,8 @@ on patched testbench copies older than the testbench. Row 19 gives the
 change script's own figures at extraction, and row 21 the slow and fast view
 sessions of the base. ``layout.png`` is the routed block and ``layout_c8.png`` the
 routed derivative, each drawn by ``scripts/picture.tcl`` and reduced by
-make. Row 30 is the derivative's limits held against the base's routed
+make. ``layout_eco1_metal.png`` is the metal-only change with its patch
+nets highlighted, drawn by ``scripts/patch_picture.tcl``. Row 30 is the derivative's limits held against the base's routed
 database, which must fail its outline goal. Rows 33 to 36 are sign-off's
 slack check alone (``--only slack,electrical``) on each attempt of the
 metal-only change, run from scripts that were not yet committed (draft)

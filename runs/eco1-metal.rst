@@ -210,6 +210,15 @@ stopped and the blockages taken out. Attempt 4 is the change as built.
 4 Routes
 ========
 
+The routed change is drawn below with its patch nets highlighted, tie nets
+aside (``scripts/patch_picture.tcl``, reduced by ``make
+runs/layout_eco1_metal.png``). The five groups are, from the left, the
+regulators of inputs 0 and 3, the allocator and crossbar clusters that
+serve input 2, and the regulators of inputs 1 and 4.
+
+.. image:: layout_eco1_metal.png
+   :width: 900
+
 Every net but the 181 touched nets (30 patched nets, the 30 point nets that
 lost their loads, 10 helper nets, 30 full flags, one non-empty flag and the
 80 tie nets whose spare inputs left them) becomes special wiring in a
