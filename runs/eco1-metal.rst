@@ -76,7 +76,17 @@ each token bucket drawn around its eligibility edge::
 The check was seen to fail on bad inputs. The unpatched base against the
 patched RTL's synthesis, and the placement change's netlist against the
 unpatched synthesis, each fail with 180 differing endpoints (every one a bit
-of ``u_allocator.offer``). During attempt 2 it stopped a real fault: queue
+of ``u_allocator.offer``)::
+
+   NETLIST=build/noc_router/flow/6_final.v REFERENCE=build/noc_router/eco1/synth/1_synth.v \
+     LIBERTY=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+     NUM_CONN=6 OUTPUT=check.txt python3 eco/eco1_metal_check.py
+
+   FAIL: 180 of 12899 endpoints differ from the reference (180 registers, 0 SRAM pins,
+   0 outputs), for example u_allocator.offer[0], u_allocator.offer[1], u_allocator.offer[2]
+
+The placement change's routed netlist passes against the patched RTL's
+synthesis with the same 12,899 endpoints. During attempt 2 it stopped a real fault: queue
 0.2's point was written with every load moved instead of its two folded
 copies alone, and 23 token bits of ``g_port[0].u_regulator.g_bucket[2]``
 differed until the point took its loads from the patch point list.
@@ -282,15 +292,17 @@ commit f21767c (runs 22 and 23 of the run table).
    ``clk`` insertion, fast             1.0291 ns       1.0301 ns       1.0305 ns
    ``cfg_clk`` insertion, slow         0.4363 ns       0.4363 ns       0.4363 ns
    ``clk`` skew at the registers       0.1951 ns       0.2007 ns       0.1991 ns
-   ``clk`` port skew, slow             0.071 ns        0.074 ns        0.071 ns
+   ``clk`` port skew, slow             0.0706 ns       0.0738 ns       0.0711 ns
+   ``clk`` port skew, typical          0.0540 ns       0.0564 ns       0.0548 ns
+   ``clk`` port skew, fast             0.0456 ns       0.0472 ns       0.0463 ns
    static drop, VDD / VSS              0.054 / 0.063%  0.054 / 0.063%  0.054 / 0.063%
    power, workload                     113.1 mW        113.1 mW        113.1 mW
    ==================================  ==============  ==============  ==============
 
 The clock's cells, places, sinks and wires are the base's, but its figures
 are not equal to the base's. The mean ``clk`` insertion is 3.9 ps later at
-the slow corner (1.4 ps at the fast one) and the skew at the registers 4.0
-ps larger, because the patch wires and the two rerouted nets add coupling
+the slow corner (2.3 ps at typical, 1.4 ps at fast), the skew at the
+registers 4.0 ps larger and the port skew up to 0.8 ps larger, because the patch wires and the two rerouted nets add coupling
 capacitance to held clock nets. Between the base's and the change's
 sign-off extractions, 95 clock nets gained capacitance, up to 5.6 fF
 (``clknet_0__001548_``), and the trunk ``clk_trunk_020899`` gained 2.0 fF.
