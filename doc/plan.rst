@@ -705,7 +705,9 @@ The change has one patch gate for each of the 30 guaranteed queues. Each
 sits at an input of the gate that drives the queue's ready bit or
 eligibility term, on the input that carries the token term alone, so that
 it is off the late path of the grant loop and every use of the ready bit
-sees it. The patch ORs the full flag into that input (8 inverted ready bits
+sees it. For one queue (input 0, queue 2) synthesis folded the term into
+two gates, and the patch gate sits on the net that both of them AND with
+the term. The patch ORs the full flag into that input (8 inverted ready bits
 and one term), clears the input while the queue is full (20 queues), or ORs
 the full and non-empty flags into the OR input of the ready bit's a21o (one
 queue). Where a gate needs the inverted full flag, a spare inverter makes
