@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/classes.tcl
 
 open_stage 3_place $repair_corners
 
@@ -215,8 +216,10 @@ foreach tap $taps {
 # The port budgets follow the mean clock arrival, so the constraints are
 # read again now that the tree is timed on global routes.
 read_sdc $sdc_func
+report_classes $report_dir/classes_cts_before_repair.rpt \
+  "clock tree before repair, setup at slow and hold at fast, global routes"
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

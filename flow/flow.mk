@@ -7,14 +7,19 @@ STAMPS    := $(FLOW_OUT)/stamps
 LOGS      := $(FLOW_OUT)/logs
 NETLIST   ?= $(BUILD)/synth/1_synth.v
 SDC_FUNC  ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
 OPENROAD  ?= openroad
 PYTHON_EXE ?= python3
 
 FLOW_VARIANT ?=
 SETTINGS  := flow/settings.tcl $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl)
 
+# A layout whose pins must stay where another has them names that layout's
+# DEF as PIN_SOURCE
+PIN_SOURCE ?=
+
 FLOW_ENV  := BUILD=$(BUILD) FLOW_OUT=$(FLOW_OUT) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
-             FLOW_VARIANT=$(FLOW_VARIANT)
+             FLOW_VARIANT=$(FLOW_VARIANT) PIN_SOURCE=$(PIN_SOURCE)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -30,11 +35,12 @@ $(STAMPS)/%.sha: FORCE
 $(STAMPS)/floorplan.sha: STAMP_INPUTS = $(SETTINGS) flow/floorplan.tcl $(NETLIST) $(SDC_FUNC)
 $(STAMPS)/floorplan.sha: $(NETLIST)
 $(STAMPS)/macros.sha:    STAMP_INPUTS = $(SETTINGS) flow/macros.tcl
-$(STAMPS)/pins.sha:      STAMP_INPUTS = $(SETTINGS) flow/pins.tcl
+$(STAMPS)/pins.sha:      STAMP_INPUTS = $(SETTINGS) flow/pins.tcl flow/pins_from_def.tcl $(PIN_SOURCE)
 $(STAMPS)/scan.sha:      STAMP_INPUTS = $(SETTINGS) flow/scan.tcl
 $(STAMPS)/pdn.sha:       STAMP_INPUTS = $(SETTINGS) flow/pdn.tcl
-$(STAMPS)/place.sha:     STAMP_INPUTS = $(SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(SDC_FUNC)
-$(STAMPS)/cts.sha:       STAMP_INPUTS = $(SETTINGS) flow/cts.tcl $(SDC_FUNC)
+$(STAMPS)/place.sha:     STAMP_INPUTS = $(SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+                         flow/tie_trees.tcl flow/classes.tcl $(SDC_FUNC)
+$(STAMPS)/cts.sha:       STAMP_INPUTS = $(SETTINGS) flow/cts.tcl flow/classes.tcl $(SDC_FUNC)
 $(STAMPS)/route.sha:     STAMP_INPUTS = $(SETTINGS) flow/route.tcl $(SDC_FUNC)
 $(STAMPS)/final.sha:     STAMP_INPUTS = $(SETTINGS) flow/final.tcl $(SDC_FUNC)
 $(STAMPS)/gds.sha:       STAMP_INPUTS = flow/gds.py
@@ -117,6 +123,42 @@ $(FLOW_OUT)/reports/clock_final.rpt: $(FLOW_OUT)/6_final.odb scripts/clock_repor
 	$(call clock_report,6_final,extracted)
 
 # ----------------------------------------------------------------------------
+# Slack by path class
+# ----------------------------------------------------------------------------
+
+# class_report STAGE, PARASITICS, CORNER[, SPEF]
+define class_report
+	@$(FLOW_ENV) CLASS_STAGE=$(1) PARASITICS=$(2) CORNER=$(3) SPEF=$(4) CLASS_REPORT=$@ \
+	  $(PNR) -exit -no_init -threads $(THREADS) scripts/path_classes.tcl > $(LOGS)/classes_$(1)_$(3).log 2>&1 \
+	  || { tail -n 30 $(LOGS)/classes_$(1)_$(3).log; exit 1; }
+	@cat $@
+endef
+
+$(FLOW_OUT)/reports/classes_3_place_slow.rpt: $(FLOW_OUT)/3_place.odb scripts/path_classes.tcl flow/classes.tcl
+	$(call class_report,3_place,placement,slow)
+
+$(FLOW_OUT)/reports/classes_4_cts_slow.rpt: $(FLOW_OUT)/4_cts.odb scripts/path_classes.tcl flow/classes.tcl
+	$(call class_report,4_cts,global,slow)
+
+$(FLOW_OUT)/reports/classes_4_cts_fast.rpt: $(FLOW_OUT)/4_cts.odb scripts/path_classes.tcl flow/classes.tcl
+	$(call class_report,4_cts,global,fast)
+
+# The routed database on the parasitics of a sign-off run, whose folder
+# SIGNOFF_OUT names
+SIGNOFF_OUT ?= build/signoff/noc_router
+
+$(FLOW_OUT)/reports/classes_6_final_slow.rpt: $(FLOW_OUT)/6_final.odb scripts/path_classes.tcl flow/classes.tcl FORCE
+	$(call class_report,6_final,extracted,slow,$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
+
+$(FLOW_OUT)/reports/classes_6_final_fast.rpt: $(FLOW_OUT)/6_final.odb scripts/path_classes.tcl flow/classes.tcl FORCE
+	$(call class_report,6_final,extracted,fast,$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef)
+
+.PHONY: classes classes-signoff
+classes: $(FLOW_OUT)/reports/classes_3_place_slow.rpt $(FLOW_OUT)/reports/classes_4_cts_slow.rpt \
+         $(FLOW_OUT)/reports/classes_4_cts_fast.rpt
+classes-signoff: $(FLOW_OUT)/reports/classes_6_final_slow.rpt $(FLOW_OUT)/reports/classes_6_final_fast.rpt
+
+# ----------------------------------------------------------------------------
 # Picture and floorplan check
 # ----------------------------------------------------------------------------
 
@@ -192,7 +234,7 @@ endef
 # The folder is written afresh and checked for every file before its list of
 # checksums, which is the target, is written.
 define handoff_rules
-$(HANDOFF_DIR)/stamps/$(3).sha: STAMP_INPUTS = $(1)/6_final.gds $(1)/6_final.v constraints/func.sdc constraints/shift.sdc
+$(HANDOFF_DIR)/stamps/$(3).sha: STAMP_INPUTS = $(1)/6_final.gds $(1)/6_final.v $(SDC_FUNC) $(SDC_SHIFT)
 
 $(HANDOFF_DIR)/$(3)/sha256sums.txt: $(HANDOFF_DIR)/stamps/$(3).sha $(2)/noc_router.lef \
   $(foreach corner,$(VIEW_CORNERS),$(2)/noc_router_$(corner).lib $(2)/noc_router_$(corner).spef)
@@ -202,7 +244,8 @@ $(HANDOFF_DIR)/$(3)/sha256sums.txt: $(HANDOFF_DIR)/stamps/$(3).sha $(2)/noc_rout
 	@cp $(1)/6_final.gds $$(@D)/noc_router.gds
 	@cp $(1)/6_final.v $$(@D)/noc_router.v
 	@cp $(2)/noc_router.lef $(foreach corner,$(VIEW_CORNERS),$(2)/noc_router_$(corner).lib $(2)/noc_router_$(corner).spef) $$(@D)/
-	@cp constraints/func.sdc constraints/shift.sdc $$(@D)/
+	@cp $(SDC_FUNC) $$(@D)/func.sdc
+	@cp $(SDC_SHIFT) $$(@D)/shift.sdc
 	@cd $$(@D) && for file in $(HANDOFF_FILES); do \
 	  test -s $$$$file || { echo "handoff: $(3)/$$$$file is missing or empty"; exit 1; }; \
 	done

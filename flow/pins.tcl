@@ -105,7 +105,12 @@ set west_y1 [expr {[um [$core yMax]] - 2 * $macro_halo}]
 set_io_pin_constraint -pin_names [port_pins {clk rst_n cfg_* scan_*}] \
   -region left:[format "%.2f-%.2f" $west_y0 $west_y1]
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -exclude right:*
+set pin_source [flow_env PIN_SOURCE ""]
+if {$pin_source ne ""} {
+  source $flow_dir/pins_from_def.tcl
+} else {
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -exclude right:*
+}
 
 # ----------------------------------------------------------------------------
 # Figures

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/classes.tcl
 
 open_stage 2_floorplan
 
@@ -17,7 +18,7 @@ foreach {layer adjustment} $route_adjustments {
 # The crossbar and allocator selections are dense fields of AND-OR cells,
 # whose pins overflowed the routing in front of the south channel and at the
 # middle. One site on each side of these cells spreads the fields.
-set_placement_padding -masters $padded_cells -left 1 -right 1
+set_placement_padding -masters $padded_cells -left $cell_padding -right $cell_padding
 global_placement -timing_driven -density $place_density
 
 # Spare cells
@@ -51,7 +52,11 @@ foreach port $test_ports {
 # band, and synthesis sized their drivers for short nets. Without this pass
 # one such gate alone drives 0.08 pF with a 1.1 ns slew.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+report_classes $report_dir/classes_place_before_repair.rpt "placement before setup repair, slow, ideal clocks"
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+if {$tie_tree_length > 0} {
+  source $flow_dir/tie_trees.tcl
+}
 
 # Legalisation
 detailed_placement

@@ -70,10 +70,11 @@ slack_figures "global route"
 # ----------------------------------------------------------------------------
 
 # Setup repair resizes and buffers across the die even where setup is met,
-# and its 1,300 buffers brought back overflow, so it runs only on a miss.
+# and its 1,300 buffers brought back overflow, so it runs only where setup
+# is below the margin.
 global_route -start_incremental
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -skip_pin_swap
+if {[sta::worst_slack_cmd max] < $setup_margin} {
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -152,6 +152,7 @@ set scan_column_width     40.0
 
 set place_density         0.50
 set padded_cells          {sg13g2_a22oi_1 sg13g2_a221oi_1}
+set cell_padding          1
 set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tie_high              {sg13g2_tiehi L_HI}
 set tie_low               {sg13g2_tielo L_LO}
@@ -182,6 +183,9 @@ set sram_stage_buffer     sg13g2_buf_2
 set sram_stage_delay      0.1
 
 # Repair
+set setup_margin          0.0
+set tie_tree_length       0
+set tie_tree_cells        {buf sg13g2_buf_4 inv sg13g2_inv_4}
 set hold_margin           0.1
 set repair_corners        {slow fast}
 
