@@ -61,6 +61,7 @@ signoff-early: $(BUILD)/flow/3_place.def
 .PHONY: ci ci-level
 ci: ci-level
 	$(MAKE) c8-ci-level
+	$(MAKE) f150-ci-level
 
 ci-level: signoff-bench place check-floorplan equiv-place signoff-early
 
@@ -72,6 +73,12 @@ signoff/noc_router.power.toml: $(BUILD)/flow/6_final.odb scripts/power_sources.t
 .PHONY: equiv-place
 equiv-place: $(BUILD)/flow/3_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/3_place.v EQUIV_HINTS= EQUIV_DIR=$(BUILD)/equiv_place \
+	  EQUIV_REMOVE_PORTS=scan_out
+
+# Equivalence of the routed netlist, scan held off and its outputs taken off
+.PHONY: equiv-final
+equiv-final: $(BUILD)/flow/6_final.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/6_final.v EQUIV_HINTS= EQUIV_DIR=$(BUILD)/equiv_final \
 	  EQUIV_REMOVE_PORTS=scan_out
 
 # Small layout picture of the routed block for the README, generated
@@ -134,6 +141,7 @@ signoff: gds final-picture check-floorplan equiv-place
 	$(MAKE) checks-eco1-metal
 	$(MAKE) eco1-metal-signoff
 	$(MAKE) signoff-c8
+	$(MAKE) f150-signoff
 
 # ============================================================================
 # Eight-connection derivative
@@ -169,6 +177,49 @@ signoff/noc_router_c8.power.toml: $(C8_BUILD)/flow/6_final.odb scripts/power_sou
 runs/layout_c8.png: $(C8_BUILD)/flow/final.png
 	convert $< -resize 900x -colors 64 PNG8:$@
 
+# ============================================================================
+# Speed grade at 150 MHz
+# ============================================================================
+
+# The base's RTL at NUM_CONN = 6 in the base's outline, pins and grid, with
+# its own synthesis, layout and sign-off at a router period of 6.667 ns. Any
+# target of the base runs on it as f150-TARGET. Its testbench runs the router
+# clock at 20/3 ns, three periods to one of cfg_clk.
+F150_BUILD  := build/noc_router_f150
+F150_PERIOD := +period_ns=6.666667
+F150_MAKE   := $(MAKE) BUILD=$(F150_BUILD) NUM_CONN=6 FLOW_VARIANT=noc_router_f150 \
+               SIGNOFF_CONFIG=signoff/noc_router_f150.toml SDC_FUNC=constraints/func_f150.sdc \
+               SDC_SHIFT=constraints/shift_f150.sdc SYNTH_SDC=constraints/func_f150.sdc \
+               BENCH_PERIOD=$(F150_PERIOD) PIN_SOURCE=$(FLOW_OUT)/2_floorplan.def
+
+# The grade's pins are placed where the base's floorplan has them
+f150-%: FORCE
+	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
+	$(F150_MAKE) $*
+
+.PHONY: f150-signoff checks-f150 handoff-f150 f150-eco-benches
+f150-signoff:
+	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
+	$(F150_MAKE) gds final-picture check-floorplan equiv equiv-place equiv-final
+	$(F150_MAKE) checks
+	signoff run signoff/noc_router_f150.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+
+checks-f150:
+	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
+	$(F150_MAKE) checks
+
+handoff: handoff-f150
+handoff-f150:
+	$(F150_MAKE) $(F150_BUILD)/handoff/noc_router/sha256sums.txt
+
+# Patched testbenches of both late changes on the base's RTL at the grade's
+# clock, in the grade's build folder
+f150-eco-benches:
+	$(MAKE) BUILD=$(F150_BUILD) BENCH_PERIOD=$(F150_PERIOD) eco1-bench eco2-bench
+
+runs/layout_f150.png: $(F150_BUILD)/flow/final.png
+	convert $< -resize 900x -colors 64 PNG8:$@
+
 # Table of the last whole sign-off of each database, generated for runs/
 SUMMARY_RUN ?= Runs of make signoff.
 
@@ -180,4 +231,5 @@ signoff-summary:
 	  build/signoff/noc_router_eco2/report.json:$(ECO2_DIR)/6_final.def \
 	  build/signoff/noc_router_eco1_metal/report.json:$(EM_DIR)/6_final.def \
 	  build/signoff/noc_router_c8/report.json:$(C8_BUILD)/flow/6_final.def \
+	  build/signoff/noc_router_f150/report.json:$(F150_BUILD)/flow/6_final.def \
 	  --title "Sign-off figures of each database" --run "$(SUMMARY_RUN)" --output runs/signoff-summary.rst
