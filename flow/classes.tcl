@@ -35,7 +35,7 @@ proc report_classes {output title} {
   set regulator_state [get_cells -quiet -hierarchical {*u_regulator.g_program*value* *u_regulator.g_bucket*}]
   set head_state      [get_cells -quiet -hierarchical {*u_queue.be_*}]
   set offer_pins      [get_pins -quiet -hierarchical {u_allocator.offer*/D}]
-  set bus_state       [get_cells -quiet -hierarchical {u_config.bus*}]
+  set bus_state       [get_cells -quiet -hierarchical {u_config.bus* g_port*.port_bus*}]
   set gate_pins       [get_pins -quiet -hierarchical {*u_regulator.g_program*u_gate.u_cell/GATE}]
   set sram_cells      [get_cells -quiet -hierarchical {*u_macro}]
   set sram_inputs     [get_pins -quiet -of_objects $sram_cells -filter "direction == input"]

@@ -95,6 +95,27 @@ if {$final_overflow > 0} {
 }
 estimate_parasitics -global_routing
 slack_figures "final global route"
+
+# Routes made afresh can lengthen late nets that the repair sized for their
+# earlier routes. Where setup falls below the margin, it is repaired once more
+# on these routes, which are kept, and the changed nets alone are routed again.
+if {[sta::worst_slack_cmd max] < $setup_margin} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL" && [$category getMarkerCount] > 0} {
+    error "[$category getMarkerCount] gcell edges overflow after repair on the final routes"
+  }
+  estimate_parasitics -global_routing
+  slack_figures "repair on final routes"
+}
 if {[sta::worst_slack_cmd max] < $route_setup_limit} {
   error "setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns at global route, below $route_setup_limit ns"
 }
