@@ -70,10 +70,10 @@ slack_figures "global route"
 # ----------------------------------------------------------------------------
 
 # Setup repair resizes and buffers across the die even where setup is met,
-# and its 1,300 buffers brought back overflow, so it runs only where setup
-# is below the margin.
+# and its 1,300 buffers brought back overflow in the base, so there it runs
+# only on a miss. A layout with a setup margin repairs to it every time.
 global_route -start_incremental
-if {[sta::worst_slack_cmd max] < $setup_margin} {
+if {$setup_margin > 0 || [sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
@@ -97,9 +97,10 @@ estimate_parasitics -global_routing
 slack_figures "final global route"
 
 # Routes made afresh can lengthen late nets that the repair sized for their
-# earlier routes. Where setup falls below the margin, it is repaired once more
-# on these routes, which are kept, and the changed nets alone are routed again.
-if {[sta::worst_slack_cmd max] < $setup_margin} {
+# earlier routes. Setup is repaired once more on these routes where it misses,
+# or to the margin where there is one. The routes are kept, and the changed
+# nets alone are routed again.
+if {$setup_margin > 0 || [sta::worst_slack_cmd max] < 0} {
   set category [[ord::get_db_block] findMarkerCategory "Global route"]
   if {$category ne "NULL"} {
     odb::dbMarkerCategory_destroy $category
@@ -116,7 +117,7 @@ if {[sta::worst_slack_cmd max] < $setup_margin} {
   estimate_parasitics -global_routing
   slack_figures "repair on final routes"
 }
-if {[sta::worst_slack_cmd max] < $route_setup_limit} {
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $route_setup_limit} {
   error "setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns at global route, below $route_setup_limit ns"
 }
 
