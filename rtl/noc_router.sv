@@ -162,17 +162,6 @@ module noc_router
   );
 
   // Register bus
-  // The 150 MHz grade (RTR_BUS_STAGE) registers the bus once more beside
-  // each input, because the wire from the register port at the west end to
-  // the far inputs takes 0.7 to 0.85 ns at the slow corner. Accesses then
-  // land one router cycle later, and the register port waits for their
-  // response.
-`ifdef RTR_BUS_STAGE
-  localparam int BUS_STAGES = 1;
-`else
-  localparam int BUS_STAGES = 0;
-`endif
-
   cfg_bus_t cfg_bus;
   cfg_rsp_t cfg_rsp;
   cfg_rsp_t [NUM_PORTS-1:0] rsp_input;
@@ -181,8 +170,7 @@ module noc_router
   cfg_rsp_t                 rsp_crossbar;
 
   rtr_config #(
-    .NUM_CONN   (NUM_CONN),
-    .BUS_STAGES (BUS_STAGES)
+    .NUM_CONN (NUM_CONN)
   ) u_config (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
@@ -200,25 +188,8 @@ module noc_router
     .rsp        (cfg_rsp)
   );
 
-  // The crossbar stands at the middle and keeps the bus as it is. With the
-  // bus stage its response is registered once more instead, so that every
-  // response reaches the register port in the same cycle.
-  cfg_rsp_t crossbar_rsp;
-
-  if (BUS_STAGES > 0) begin : g_crossbar_rsp_stage
-    always_ff @(posedge clk or negedge rst_sync_n) begin
-      if (!rst_sync_n) begin
-        crossbar_rsp <= '0;
-      end else begin
-        crossbar_rsp <= rsp_crossbar;
-      end
-    end
-  end else begin : g_crossbar_rsp_wire
-    assign crossbar_rsp = rsp_crossbar;
-  end
-
   always_comb begin
-    cfg_rsp = crossbar_rsp;
+    cfg_rsp = rsp_crossbar;
     for (int p = 0; p < NUM_PORTS; p++) begin
       cfg_rsp.hit   = cfg_rsp.hit | rsp_input[p].hit | rsp_queue[p].hit | rsp_regulator[p].hit;
       cfg_rsp.error = cfg_rsp.error | rsp_input[p].error | rsp_queue[p].error | rsp_regulator[p].error;
@@ -268,20 +239,6 @@ module noc_router
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
 
-    cfg_bus_t port_bus;
-
-    if (BUS_STAGES > 0) begin : g_bus_stage
-      always_ff @(posedge clk or negedge rst_sync_n) begin
-        if (!rst_sync_n) begin
-          port_bus <= '0;
-        end else begin
-          port_bus <= cfg_bus;
-        end
-      end
-    end else begin : g_bus_wire
-      assign port_bus = cfg_bus;
-    end
-
     rtr_input_stage #(
       .NUM_CONN   (NUM_CONN),
       .PORT_INDEX (p)
@@ -298,7 +255,7 @@ module noc_router
       .lk_flit    (lk_flit[p]),
       .pipe_busy  (pipe_busy[p]),
       .drop_full  (drop_full[p]),
-      .bus        (port_bus),
+      .bus        (cfg_bus),
       .rsp        (rsp_input[p])
     );
 
@@ -332,7 +289,7 @@ module noc_router
       .xb_valid     (xb_valid[p]),
       .xb_port      (xb_port[p]),
       .xb_flit      (xb_flit[p]),
-      .bus          (port_bus),
+      .bus          (cfg_bus),
       .rsp          (rsp_queue[p])
     );
 
@@ -358,7 +315,7 @@ module noc_router
       .slack_next  (slack_next[p]),
       .deadline    (deadline[p]),
       .route       (route[p]),
-      .bus         (port_bus),
+      .bus         (cfg_bus),
       .rsp         (rsp_regulator[p])
     );
 

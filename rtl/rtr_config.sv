@@ -5,8 +5,7 @@
 module rtr_config
   import rtr_pkg::*;
 #(
-  parameter int NUM_CONN   = 8,
-  parameter int BUS_STAGES = 0
+  parameter int NUM_CONN = 8
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -144,27 +143,7 @@ module rtr_config
   logic answer_q;
   logic start;
 
-  // With a bus stage beside the units, their response comes one cycle later,
-  // and no new access starts while one is on its way
-  logic answer_due;
-
-  if (BUS_STAGES > 0) begin : g_late_answer
-    logic staged_q;
-
-    always_ff @(posedge clk or negedge rst_sync_n) begin
-      if (!rst_sync_n) begin
-        staged_q <= 1'b0;
-      end else begin
-        staged_q <= bus.valid;
-      end
-    end
-
-    assign answer_due = staged_q;
-  end else begin : g_answer
-    assign answer_due = bus.valid;
-  end
-
-  assign start = request_seen & ~bus.valid & ~answer_due & ~answer_q & ~ack_level_q;
+  assign start = request_seen & ~bus.valid & ~answer_q & ~ack_level_q;
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
@@ -173,7 +152,7 @@ module rtr_config
       ack_level_q <= 1'b0;
     end else begin
       bus.valid   <= start;
-      answer_q    <= answer_due;
+      answer_q    <= bus.valid;
       ack_level_q <= answer_q | (ack_level_q & request_seen);
       if (start) begin
         bus.write <= held_write_q;
