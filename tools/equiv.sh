@@ -31,13 +31,7 @@ for port in ${EQUIV_REMOVE_PORTS:-}; do
   remove_flags+=(--remove-port "$port")
 done
 
-# Defines of a grade's options
-define_flags=()
-for name in ${RTL_DEFINES:-}; do
-  define_flags+=(-D "$name")
-done
-
-$SYNTH ref --top noc_router "${lib_flags[@]}" -G NUM_CONN="$NUM_CONN" "${define_flags[@]}" --threads "$THREADS" \
+$SYNTH ref --top noc_router "${lib_flags[@]}" -G NUM_CONN="$NUM_CONN" --threads "$THREADS" \
   --findings "$work/in/ref_findings.txt" "${remove_flags[@]}" -o "$work/in/ref.v" $RTL_FILES
 
 python3 - "$netlist" "$work/in/netlist.v" ${EQUIV_REMOVE_PORTS:-} <<'PYTHON'

@@ -41,13 +41,7 @@ set_design_rules -same_polarity -no_loops
 # Design and constraints
 # ============================================================================
 
-# Defines of a grade's options, none for the base
-set defines {}
-foreach name [expr {[info exists env(RTL_DEFINES)] ? $env(RTL_DEFINES) : ""}] {
-    lappend defines -define [expr {[string match *=* $name] ? $name : "$name=1"}]
-}
-
-read_rtl -top noc_router -parameter NUM_CONN=$env(NUM_CONN) {*}$defines {*}$env(RTL_FILES)
+read_rtl -top noc_router -parameter NUM_CONN=$env(NUM_CONN) {*}$env(RTL_FILES)
 link_design
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 

@@ -21,22 +21,20 @@ EQUIV     := eqcheck
 # Synthesis
 # ============================================================================
 
-SYNTH_SDC   ?= constraints/func.sdc
-RTL_DEFINES ?=
+SYNTH_SDC ?= constraints/func.sdc
 
 # Synthesis reruns when the content of its inputs changes, not their time
 SYNTH_STAMP := $(BUILD)/synth/inputs.sha
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; echo "NUM_CONN=$(NUM_CONN)"; \
-	   echo "RTL_DEFINES=$(RTL_DEFINES)"; } > $@.new
+	@{ sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; echo "NUM_CONN=$(NUM_CONN)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(BUILD)/synth/1_synth.v: $(SYNTH_STAMP)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
-	SYNTH_DIR=$(@D) SYNTH_SDC=$(SYNTH_SDC) NUM_CONN=$(NUM_CONN) RTL_DEFINES="$(RTL_DEFINES)" THREADS=$(THREADS) \
+	SYNTH_DIR=$(@D) SYNTH_SDC=$(SYNTH_SDC) NUM_CONN=$(NUM_CONN) THREADS=$(THREADS) \
 	RTL_FILES="$(RTL_FILES)" PDK_ROOT=$(PDK_ROOT) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
 	cat $(@D)/synth_counts.txt
@@ -57,6 +55,6 @@ EQUIV_RTL     ?= $(RTL_FILES)
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST)
-	NUM_CONN=$(NUM_CONN) RTL_DEFINES="$(RTL_DEFINES)" THREADS=$(THREADS) RTL_FILES="$(EQUIV_RTL)" PDK_ROOT=$(PDK_ROOT) \
+	NUM_CONN=$(NUM_CONN) THREADS=$(THREADS) RTL_FILES="$(EQUIV_RTL)" PDK_ROOT=$(PDK_ROOT) \
 	EQUIV_BUDGET=$(EQUIV_BUDGET) SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
 	tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR) $(EQUIV_HINTS)
