@@ -181,18 +181,16 @@ runs/layout_c8.png: $(C8_BUILD)/flow/final.png
 # Speed grade at 150 MHz
 # ============================================================================
 
-# The base's RTL at NUM_CONN = 6 with the register bus stage beside each input
-# (RTR_BUS_STAGE), in the base's outline, pins and grid, with its own
-# synthesis, layout and sign-off at a router period of 6.667 ns. Any target
-# of the base runs on it as f150-TARGET. Its testbench runs the router clock
-# at 20/3 ns, three periods to one of cfg_clk.
+# The base's RTL at NUM_CONN = 6 in the base's outline, pins and grid, with
+# its own synthesis, layout and sign-off at a router period of 6.667 ns. Any
+# target of the base runs on it as f150-TARGET. Its testbench runs the router
+# clock at 20/3 ns, three periods to one of cfg_clk.
 F150_BUILD  := build/noc_router_f150
 F150_PERIOD := +period_ns=6.666667
 F150_MAKE   := $(MAKE) BUILD=$(F150_BUILD) NUM_CONN=6 FLOW_VARIANT=noc_router_f150 \
                SIGNOFF_CONFIG=signoff/noc_router_f150.toml SDC_FUNC=constraints/func_f150.sdc \
                SDC_SHIFT=constraints/shift_f150.sdc SYNTH_SDC=constraints/func_f150.sdc \
-               BENCH_PERIOD=$(F150_PERIOD) PIN_SOURCE=$(FLOW_OUT)/2_floorplan.def \
-               RTL_DEFINES=RTR_BUS_STAGE TB_DEFINES="RTR_NUM_CONN=6 RTR_BUS_STAGE"
+               BENCH_PERIOD=$(F150_PERIOD) PIN_SOURCE=$(FLOW_OUT)/2_floorplan.def
 
 # The grade's pins are placed where the base's floorplan has them
 f150-%: FORCE
