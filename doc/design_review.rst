@@ -262,3 +262,48 @@ by" are those of the run record *Backlog promotion in metal*.
          patch nets into drive-2 inputs are the               shortfall of the change.                    frozen base_layers pass (sections
          likeliest to break the ratio.                                                                    4 and 5)
    ====  =========================================  ========  ==========================================  ==================================
+
+8 Review of the 150 MHz speed grade
+===================================
+
+The plan of the grade at 6.667 ns and its limits were reviewed against the
+requirements, the plan, the base's specification, constraints, testbench and
+release records. The five findings below were fixed in the plan and the
+limits before the grade was laid out. The sections named under "covered by"
+are those of the run record *Speed grade noc_router_f150*.
+
+.. table:: Findings on the speed grade
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix                                         covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   F1    The register bus into the regulators'      medium    No clock of a gate moves. The bus was       sign-off of the bus classes into
+         clock-gate enables (+0.648 ns at 7.5,                registered once more beside each input      gate enables and registers: +0.763
+         -0.185 ns at 6.667) is 0.7 to 0.85 ns of             behind a define (attempts 4 and 5), which   and +1.121 ns with the stage,
+         wire from the west end. Clocking those               raised the bus paths but not the worst      +0.755 and +0.549 ns in the final
+         gates later takes slack from the offer               slack. With the repair on the final routes  layout, registers +0.216 ns in
+         paths that they start.                               the frozen RTL closes, so the grade takes   attempt 3 (sections 3 and 4);
+                                                              no RTL change and keeps the base's          ``regs`` and ``reprogram`` pass at
+                                                              netlist f3cc79229413.                       20/3 ns in both simulators
+                                                                                                          (section 6)
+   F2    The flow read 0.076 ns above sign-off on   medium    The grade's stages repair setup at slow to  attempt table with flow and
+         the derivative, and a grade closing near             a margin of 0.10 ns, once more on the       sign-off slack side by side: 0.184,
+         zero would land below it at sign-off.                final global routes, and every attempt is   0.063, 0.240, 0.104, 0.013 and
+                                                              ranked by sign-off's timing of the          0.081 ns apart (section 4)
+                                                              extracted database.
+   F3    The base's worst sign-off path, from the   medium    The path was broken down from the base's    sign-off of the class: +0.722 ns,
+         best-effort head to the offer (+0.635 ns,            report: 0.555 ns of clock-to-output at 68   its longest stage 0.592 ns into
+         -0.198 ns at 6.667), had no remedy.                  fF and 1.231 ns in one nand2b_1 driving     104 fF (section 3)
+                                                              160 fF of wire towards the allocator.
+                                                              Setup repair at 6.667 ns with its margin
+                                                              sizes and buffers that net; no one-hot
+                                                              head register was needed.
+   F4    With only ports, pins, pin order and       medium    ``[frozen]`` also names TopMetal1 under     frozen 5 of 5 and ir pass; the
+         outline frozen, a grade whose grid moved             ``layers``, the static drop takes the       first whole run, with pins placed
+         would pass its own sign-off and fail at              base's power file, and every signal pin is  by the placer, failed ``pins`` and
+         the top level.                                       placed where the base's floorplan has it.   ``pin_order`` with 645 changes
+                                                                                                          (section 5)
+   F5    At 7.5 ns the two late changes cost up to  low       The grade takes neither change. Both        ``make f150-eco-benches``: 24 runs
+         0.372 ns of setup, which a grade closing             patched testbenches run at 20/3 ns.         pass (section 6)
+         near zero can't absorb.
+   ====  =========================================  ========  ==========================================  ==================================

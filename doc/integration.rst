@@ -203,12 +203,13 @@ block.
 7 Hand-off files
 ================
 
-``make handoff`` builds the views of four databases, each in a folder of its
+``make handoff`` builds the views of five databases, each in a folder of its
 own. ``build/noc_router/handoff/noc_router`` holds the base,
 ``build/noc_router/handoff/noc_router_eco1_metal`` backlog promotion in metal
 (section 8), ``build/noc_router/handoff/noc_router_eco2`` the database with
-both late changes, and ``build/noc_router_c8/handoff/noc_router`` the
-eight-connection derivative (section 9). The metal change's views come from
+both late changes, ``build/noc_router_c8/handoff/noc_router`` the
+eight-connection derivative (section 9) and
+``build/noc_router_f150/handoff/noc_router`` the 150 MHz grade (section 10). The metal change's views come from
 its own extraction with the technology LEF's via resistance and the cell
 Liberty that sign-off reads, as the derivative's do. Each folder holds the
 files below.
@@ -365,3 +366,48 @@ y = 36.34 um, 12 for each net on the taller outline
 The sender rules of section 3 hold with K = 7, and the largest burst that a
 sender may shape a guaranteed connection to is 17 flits (24 slots less K),
 against 25 in the base. Neither late change is applied to the derivative.
+
+10 Speed grade at 150 MHz
+=========================
+
+``noc_router_f150`` runs ``clk`` at 6.667 ns and drops into the base's slot.
+Its outline, pin places, pin layers, pin order, grid and TopMetal1 straps are
+the base's, and its sign-off holds them to the base's routed DEF, so a top
+level changes nothing in its floorplan, pin channels or grid to take it. Its
+hand-off files are in ``build/noc_router_f150/handoff/noc_router`` under the
+base's file names, with its own ``func.sdc`` at 6.667 ns. The port budgets are
+the base's absolute delays, so the neighbours' constraints stay as they are.
+
+What a top level changes is the clock. The grade's tree is its own, so the
+insertion delay, port skew and SRAM advance below replace the base's in the
+top's clock plan. The register port's timing is the base's. The figures come
+from the grade's recorded whole sign-off in runs/signoff.csv (commit
+15fd8ec) and the SRAM advance from the flow's clock report of its routed
+database (run record *Speed grade noc_router_f150*).
+
+.. table:: Figures of the grade that differ from the base
+
+   ======================================  ======================  ======================
+   figure                                  base                    grade
+   ======================================  ======================  ======================
+   ``clk`` period                          7.5 ns                  6.667 ns
+   ``clk`` insertion, slow / typ / fast    2.438, 1.532, 1.029 ns  2.465, 1.565, 1.064 ns
+   ``clk`` port skew, slow / typ / fast    0.071, 0.054, 0.046 ns  0.081, 0.045, 0.024 ns
+   ``cfg_clk`` insertion, slow / typ / f.  0.436, 0.272, 0.182 ns  0.567, 0.355, 0.235 ns
+   ``cfg_clk`` port skew, slow             0.002 ns                0.004 ns
+   ``clk`` register skew, slow             0.195 ns                0.154 ns
+   SRAM advance, slow                      0.923 to 1.034 ns       0.855 to 1.025 ns
+   SRAM advance, fast                      0.398 to 0.447 ns       0.426 to 0.491 ns
+   workload power, typical                 113.1 mW                123.8 mW
+   static drop, ``VDD``                    0.054% (0.651 mV)       0.058% (0.697 mV)
+   static drop, ``VSS``                    0.063% (0.754 mV)       0.080% (0.958 mV)
+   setup slack at sign-off, slow           +0.635 ns               +0.308 ns
+   hold slack at sign-off, fast            +0.099 ns               +0.063 ns
+   ======================================  ======================  ======================
+
+The feed points are the base's (``signoff/noc_router.power.toml``), so the
+top level's TopMetal2 straps and their vias serve both. The grade's views
+were written as the base's, one corner a session and from constraints
+without the driving cells. Neither late change is applied to the grade, and
+a change approved for it enters its RTL and a new layout rather than a patch
+of its routed database.

@@ -817,3 +817,107 @@ These cases are open and are listed in the design review table.
   output has no credit holds up every best-effort flit of that input. The
   rule that a stalled receiver holds up only the heads bound for it holds for
   guaranteed queues until one fills.
+
+12 Speed grade at 150 MHz
+=========================
+
+``noc_router_f150`` is the router for the faster part of the controller,
+whose SDRAM controller core and router run at 150 MHz (6.667 ns), so that
+memory traffic still crosses no clock domain. It drops into the base's slot
+in the chip: the RTL at ``NUM_CONN`` = 6, the 15 SRAMs and their places, the
+ports with their pin places, layers and order, the outline of 4,008.48 by
+1,145.34 um, the grid and the layers are the base's, and its sign-off holds
+the ports, pins, pin order, outline and the TopMetal1 straps to the base's
+routed database. Its synthesis, placement, clock tree and routing are its
+own, at its own period.
+
+The targets that differ from the base's, or that the period changes, are
+given below. Every other target is the base's.
+
+.. table:: Targets of the speed grade
+
+   ===============================================  ==================================
+   target                                           value
+   ===============================================  ==================================
+   ``clk`` period                                   6.667 ns (150 MHz)
+   setup and hold uncertainty of ``clk``            0.225 ns and 0.05 ns, as the base
+   ``cfg_clk`` and scan shift                       20 ns with 0.6 ns, 40 ns, as the base
+   port budgets, absolute                           3.0 ns CPU and DMA, 3.75 ns SDRAM,
+                                                    flash and bridge, 9 ns register
+                                                    port, as the base
+   crossings and asynchronous resets                at most 6.667 ns, both modes
+   output payload                                   one flit a cycle, 9,600 Mb/s; the
+                                                    goal is at least 9,562 Mb/s
+   idle latency                                     at most 8 cycles
+   cells                                            at most 60,000
+   static drop                                      at most 3% a rail, at the base's
+                                                    feed points
+   ===============================================  ==================================
+
+The port budgets are the neighbours' absolute delays, so the router's share
+of each port path shrinks by the whole 0.833 ns. The testbench is the
+base's, run with the router clock at 20/3 ns so that three router periods
+make one ``cfg_clk`` period. Its workload figure counts flits a cycle and is
+printed at 133.33 MHz, so the grade's goal scales it by 7.5 ns over the
+signed-off period.
+
+12.1 Budgets
+------------
+
+The grant loop's budget at the slow corner is given below beside the
+base's. Its items are those of section 8, and the wire along the strip keeps
+its budget, so the margin takes the whole 0.833 ns.
+
+.. table:: Grant loop budget of the grade
+
+   ==========================================  ======  ======
+   item                                        base    grade
+   ==========================================  ======  ======
+   period                                      7.50    6.67
+   setup uncertainty                           0.23    0.23
+   OCV (5% of the path)                        0.35    0.35
+   clock-to-output and setup of the flops      0.60    0.60
+   offer wire to the allocator, 1.9 mm         0.70    0.70
+   output EDF compare, credit check, grant     1.80    1.80
+   grant wire back, 1.9 mm                     0.70    0.70
+   next-offer selection, token debit enable    1.20    1.20
+   margin                                      1.92    1.09
+   ==========================================  ======  ======
+
+The SRAM read path uses 5.25 ns of clock-to-output, plus derate, setup and
+uncertainty, about 6.0 ns, against 6.667 ns and the SRAM clock advance of
+about 0.9 ns at the slow corner, which the grade's tree keeps.
+
+12.2 Implementation
+-------------------
+
+The RTL is the frozen RTL, and no part of the grade needs a change of it.
+Synthesis runs at the grade's period and builds the 17-bit token sums of the
+regulators for speed, where the base's are built small. The layout settings
+(``flow/noc_router_f150.tcl``) add to the base's the following:
+
+- the cell Liberty that sign-off reads and the technology LEF's via
+  resistance in every stage;
+- a setup margin of 0.10 ns in every repair, because sign-off extracts about
+  12% more capacitance at the slow corner than the stages estimate, and a
+  second repair to that margin on the final global routes, which can
+  lengthen late nets that the first repair sized;
+- drive 4 for buffers and inverters behind tie cells whose nets span more
+  than 400 um, because the timer gives constant nets no slew;
+- two sites of padding beside the crossbar and allocator fields' AND-OR
+  cells, and a Metal3 adjustment of 0.40 in place of 0.45, against single
+  overflowed Metal3 edges at the middle and in the south pin channel;
+- the base's rows and sites, and the base's pin places read from its
+  floorplan.
+
+The register bus leaves the register port at the west end, and its wire to
+the regulators of the far inputs takes 0.7 to 0.85 ns at the slow corner. A
+register stage beside each input, behind a define, was built and tried. It
+raised the bus paths but not the worst slack, which the repair on the final
+routes reached without it, so the grade keeps the base's register port
+timing (run record *Speed grade noc_router_f150*, section 4).
+
+The grade takes neither late change, and keeps no margin for a patch of its
+routed database. A change approved for the grade enters its RTL and a new
+layout. The figures of the grade against the base's are in the integration
+notes, section 10.

@@ -452,3 +452,17 @@ seconds. The extraction gives 881.9, 787.5 and 693.0 pF of wire capacitance
 at the slow, typical and fast corners. The view sessions read +0.423 ns of
 setup at slow and +0.088 ns of hold at fast, against sign-off's +0.643 and
 +0.100 ns. No top-level session has read these views.
+
+12 Views of the 150 MHz grade
+=============================
+
+``make handoff`` also builds the views of the grade ``noc_router_f150`` (run
+record *Speed grade noc_router_f150*) in
+``build/noc_router_f150/handoff/noc_router``, with the grade's own
+``func.sdc`` and ``shift.sdc`` at 6.667 ns. They come from the grade's own
+extraction with the technology LEF's via resistance and the cell Liberty
+that sign-off reads, one corner a session, from constraints without the
+driving cells. The view sessions read +0.101, +1.375 and +1.885 ns of setup
+and +0.160, +0.152 and +0.073 ns of hold at the slow, typical and fast
+corners, against sign-off's +0.308 ns setup at slow and +0.063 ns hold at
+fast. No top-level session has read these views.

@@ -82,3 +82,20 @@ noc_router_eco2,setup_slack_ns,0.262562
 noc_router_eco2,synth_cells,49743
 noc_router_eco2,timed_endpoints,50850
 noc_router_eco2,wire_length_um,5.22667e+06
+noc_router_f150,bench_cycles,16623
+noc_router_f150,bench_idle_latency_cycles,7
+noc_router_f150,bench_output_payload_mbps,8533.1
+noc_router_f150,cell_area_um2,1.06411e+06
+noc_router_f150,core_area_um2,4.47429e+06
+noc_router_f150,die_area_um2,4.59107e+06
+noc_router_f150,excepted_endpoints,14902
+noc_router_f150,exceptions,30
+noc_router_f150,grade_output_payload_mbps,9599.26
+noc_router_f150,hold_slack_ns,0.063042
+noc_router_f150,max_delays_ns,6.667
+noc_router_f150,period_ns,6.667
+noc_router_f150,power_mw,123.816
+noc_router_f150,setup_slack_ns,0.307622
+noc_router_f150,synth_cells,50026
+noc_router_f150,timed_endpoints,50818
+noc_router_f150,wire_length_um,5.32898e+06
