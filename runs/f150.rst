@@ -65,20 +65,20 @@ clocks, the clock tree on global routes.
 
 .. table:: Setup by class, final layout, ns (missed endpoints)
 
-   ============================  ==========  ============  ==========  ============  ==========  ==========
-   class                         plan's      placement,    placement   tree, before  tree        sign-off
-                                 estimate    before repair             repair                    parasitics
-   ============================  ==========  ============  ==========  ============  ==========  ==========
-   token accrual into offer      -0.305      -0.346 (26)   +0.401      +0.493        +0.495      +0.612
-   best-effort head into offer   -0.198      +0.350        +0.649      +1.037        +1.026      +0.722
-   register bus into gates       -0.185      +1.670        +1.719      +1.270        +1.259      +0.755
-   register bus into registers   ..          -0.137 (2)    +0.683      +1.187        +1.242      +0.549
-   far inputs                    ..          -0.428 (3)    +0.761      +0.991        +0.837      +0.420
-   far outputs                   +0.268      +0.457        +0.714      +0.610        +0.746      +0.721
-   SRAM address and data in      +0.58       +1.405        +1.664      +1.708        +1.836      +0.942
-   SRAM read data out            +0.58       +0.180        +0.343      +1.051        +1.063      +1.039
-   all endpoints                 -0.198      -0.428 (31)   +0.343      +0.493        +0.495      +0.307
-   ============================  ==========  ============  ==========  ============  ==========  ==========
+   ============================  ==========  =============  ==========  ============  ==========  ==========
+   class                         plan's      placement,     placement   tree, before  tree        sign-off
+                                 estimate    before repair              repair                    parasitics
+   ============================  ==========  =============  ==========  ============  ==========  ==========
+   token accrual into offer      -0.305      -0.346 (26)    +0.401      +0.493        +0.495      +0.612
+   best-effort head into offer   -0.198      +0.350         +0.649      +1.037        +1.026      +0.722
+   register bus into gates       -0.185      +1.670         +1.719      +1.270        +1.259      +0.755
+   register bus into registers   ..          -0.137 (2)     +0.683      +1.187        +1.242      +0.549
+   far inputs                    ..          -0.428 (3)     +0.761      +0.991        +0.837      +0.420
+   far outputs                   +0.268      +0.457         +0.714      +0.610        +0.746      +0.721
+   SRAM address and data in      +0.58       +1.405         +1.664      +1.708        +1.836      +0.942
+   SRAM read data out            +0.58       +0.180         +0.343      +1.051        +1.063      +1.039
+   all endpoints                 -0.198      -0.428 (31)    +0.343      +0.493        +0.495      +0.307
+   ============================  ==========  =============  ==========  ============  ==========  ==========
 
 Hold at the fast corner missed only after the tree and before its repair,
 at 128 endpoints (85 far inputs, worst -0.060 ns). The hold at placement is
@@ -105,22 +105,25 @@ Each attempt was ranked by sign-off's timing of its extracted database. The
 first two ran from settings files that were not committed and were rebuilt
 afterwards in ``build/f150_a1`` and ``build/f150_a2`` to the same figures.
 
-.. table:: Attempts, setup at slow and hold at fast in ns
+.. table:: Attempts, slack in ns
 
-   ===  ====================================  =======  ======  ==========  ==========  ======  ======  =========  ========
-   no.  change                                commit   flow    sign-off    sign-off    flow    sign-   cells      utilisa-
-                                                       setup   setup slow  setup fast  hold    off                tion,
-                                                                                               hold               overflow
-   ===  ====================================  =======  ======  ==========  ==========  ======  ======  =========  ========
-   1    synthesis at 6.667 ns, repair margin  draft    +0.445  +0.261      +2.015      +0.051  +0.060  65,000     52%, 0
+   ===  ====================================  =======  ======  ======  ==============  ==============  ======  ========
+   no.  change                                commit   flow    flow    sign-off setup  sign-off hold   cells   utilisa-
+                                                       setup   hold    slow / fast     slow / fast             tion,
+                                                                                                               overflow
+   ===  ====================================  =======  ======  ======  ==============  ==============  ======  ========
+   1    synthesis at 6.667 ns, repair margin  draft    +0.445  +0.051  +0.261/+2.015   +0.155/+0.060   65,000  52%, 0
         0.10 ns, sign-off's Liberty
-   2    tie trees at drive 4, padding 2,      draft    +0.528  +0.465      +1.941      +0.060  +0.062  63,778     52%, 0
+   2    tie trees at drive 4, padding 2,      draft    +0.528  +0.060  +0.465/+1.941   +0.117/+0.062   63,778  52%, 0
         Metal3 at 0.40
-   3    pins from the base's floorplan        4d6e0ab  +0.456  +0.216      ..          +0.076  +0.061  64,353     52%, 0
-   4    register bus stage (RTR_BUS_STAGE)    draft    +0.054  -0.050      +1.878      +0.095  +0.070  ..         52%, 0
-   5    repair on the final global routes     e5c0246  +0.315  +0.302      +1.856      +0.091  +0.074  65,808     52%, 0
-   6    attempt 5 without the bus stage       15fd8ec  +0.389  +0.308      +1.868      +0.092  +0.063  64,470     52%, 0
-   ===  ====================================  =======  ======  ==========  ==========  ======  ======  =========  ========
+   3    pins from the base's floorplan        4d6e0ab  +0.456  +0.076  +0.216/..       ../+0.061       64,353  52%, 0
+   4    register bus stage (RTR_BUS_STAGE)    draft    +0.054  +0.095  -0.050/+1.878   +0.117/+0.070   ..      52%, 0
+   5    repair on the final global routes     e5c0246  +0.315  +0.091  +0.302/+1.856   +0.126/+0.074   65,808  52%, 0
+   6    attempt 5 without the bus stage       15fd8ec  +0.389  +0.092  +0.308/+1.868   +0.132/+0.063   64,470  52%, 0
+   ===  ====================================  =======  ======  ======  ==============  ==============  ======  ========
+
+Flow setup is the final stage's at slow on its own extraction, and flow hold
+the worst over both corners.
 
 Attempt 1 passed every slack item, but sign-off's electrical check failed
 on 9 reset pins of flops without a reset (2.698 ns of slew against 2.507).
@@ -205,8 +208,8 @@ The grade's figures are compared below with the base's from the release
    ======================================  ======================  ======================
    setup, function, slow / typ / fast      +0.635, +2.115, +2.688  +0.308, +1.350, +1.868
    hold, function, slow / typ / fast       +0.241, +0.204, +0.099  +0.132, +0.194, +0.063
-   setup, shift, slow / fast               +2.521, +5.495          +1.742, +4.747
-   hold, shift, slow / fast                +0.241, +0.099          +0.132, +0.063
+   setup, shift, slow / typ / fast         +2.521, +4.425, +5.495  +1.742, +3.660, +4.747
+   hold, shift, slow / typ / fast          +0.241, +0.204, +0.099  +0.132, +0.194, +0.063
    placed cells                            63,007                  64,470
    cell area                               1,049,168 um2           1,064,115 um2
    utilisation                             51.4%                   51.7%
@@ -215,6 +218,7 @@ The grade's figures are compared below with the base's from the release
    ``clk`` port skew, slow / typ / fast    0.071, 0.054, 0.046 ns  0.081, 0.045, 0.024 ns
    ``cfg_clk`` insertion, slow / fast      0.436, 0.182 ns         0.567, 0.235 ns
    SRAM clock advance, slow                0.923 to 1.034 ns       0.855 to 1.025 ns
+   SRAM clock advance, fast                0.398 to 0.447 ns       0.426 to 0.491 ns
    static drop, ``VDD`` / ``VSS``          0.054%, 0.063%          0.058%, 0.080%
    workload power, typical                 113.1 mW                123.8 mW
    workload energy                         13,651 nJ               13,720 nJ
@@ -277,6 +281,6 @@ testbench reads.
 
 The kit's extra rules and density were not run, as on every database. The
 views of the grade were written but no top level has read them. Attempt 4's
-cell count was not kept, and attempt 3's sign-off setup at the fast corner
-was read only in its whole run, whose report a later run replaced. The
+cell count was not kept, and attempt 3's setup at fast and hold at slow were
+read only in its whole run, whose report a later run replaced. The
 first two attempts were rebuilt from settings that were not committed.
