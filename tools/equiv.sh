@@ -31,7 +31,12 @@ for port in ${EQUIV_REMOVE_PORTS:-}; do
   remove_flags+=(--remove-port "$port")
 done
 
-$SYNTH ref --top noc_router "${lib_flags[@]}" -G NUM_CONN="$NUM_CONN" --threads "$THREADS" \
+define_flags=()
+for define in ${RTL_DEFINES:-}; do
+  define_flags+=(-D "$define")
+done
+
+$SYNTH ref --top noc_router "${lib_flags[@]}" -G NUM_CONN="$NUM_CONN" "${define_flags[@]}" --threads "$THREADS" \
   --findings "$work/in/ref_findings.txt" "${remove_flags[@]}" -o "$work/in/ref.v" $RTL_FILES
 
 python3 - "$netlist" "$work/in/netlist.v" ${EQUIV_REMOVE_PORTS:-} <<'PYTHON'

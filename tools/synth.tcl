@@ -41,6 +41,9 @@ set_design_rules -same_polarity -no_loops
 # Design and constraints
 # ============================================================================
 
+foreach define [expr {[info exists env(RTL_DEFINES)] ? $env(RTL_DEFINES) : {}}] {
+    read_rtl -define $define
+}
 read_rtl -top noc_router -parameter NUM_CONN=$env(NUM_CONN) {*}$env(RTL_FILES)
 link_design
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
