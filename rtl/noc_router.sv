@@ -8,10 +8,16 @@
 `define RTR_NUM_CONN 6
 `endif
 
+// The power recovery revision gates the clocks of rarely written registers
+`ifndef RTR_LOW_POWER
+`define RTR_LOW_POWER 0
+`endif
+
 module noc_router
   import rtr_pkg::*;
 #(
-  parameter int NUM_CONN = `RTR_NUM_CONN
+  parameter int NUM_CONN  = `RTR_NUM_CONN,
+  parameter bit LOW_POWER = `RTR_LOW_POWER
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -241,10 +247,12 @@ module noc_router
 
     rtr_input_stage #(
       .NUM_CONN   (NUM_CONN),
-      .PORT_INDEX (p)
+      .PORT_INDEX (p),
+      .LOW_POWER  (LOW_POWER)
     ) u_input (
       .clk        (clk),
       .rst_n      (rst_sync_n),
+      .scan_mode  (scan_mode),
       .rx_valid   (rx_valid[p]),
       .rx_flit    (rx_flit[p]),
       .lk_valid   (lk_valid[p]),
@@ -261,7 +269,8 @@ module noc_router
 
     rtr_queue_manager #(
       .NUM_CONN   (NUM_CONN),
-      .PORT_INDEX (p)
+      .PORT_INDEX (p),
+      .LOW_POWER  (LOW_POWER)
     ) u_queue (
       .clk          (clk),
       .rst_n        (rst_sync_n),
@@ -297,7 +306,8 @@ module noc_router
 
     rtr_regulator #(
       .NUM_CONN   (NUM_CONN),
-      .PORT_INDEX (p)
+      .PORT_INDEX (p),
+      .LOW_POWER  (LOW_POWER)
     ) u_regulator (
       .clk         (clk),
       .rst_n       (rst_sync_n),

@@ -6,10 +6,14 @@ module rtr_input_stage
   import rtr_pkg::*;
 #(
   parameter int NUM_CONN   = 8,
-  parameter int PORT_INDEX = 0
+  parameter int PORT_INDEX = 0,
+  parameter bit LOW_POWER  = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                 scan_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                 rx_valid,
   input  logic [FLIT_BITS-1:0] rx_flit,
@@ -147,20 +151,54 @@ module rtr_input_stage
   assign single_write = single_hit & bus.write;
   assign double_write = double_hit & bus.write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid   <= '0;
-      entry_guar    <= '0;
-      entry_queue   <= '0;
-      entry_be_port <= '0;
-      entry_out_id  <= '0;
-    end else if (table_write) begin
-      entry_valid[offset[3:0]]   <= bus.wdata[0];
-      entry_guar[offset[3:0]]    <= bus.wdata[1];
-      entry_queue[offset[3:0]]   <= bus.wdata[7:4];
-      entry_be_port[offset[3:0]] <= bus.wdata[10:8];
-      entry_out_id[offset[3:0]]  <= bus.wdata[15:12];
+  if (LOW_POWER) begin : g_entry_gates
+
+    // Each entry loads the write data on every edge of its own gated clock
+    for (genvar e = 0; e < 16; e++) begin : g_entry
+      logic entry_clk;
+
+      rtr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (table_write & (offset[3:0] == 4'(e))),
+        .test_enable (scan_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_valid[e]   <= 1'b0;
+          entry_guar[e]    <= 1'b0;
+          entry_queue[e]   <= '0;
+          entry_be_port[e] <= '0;
+          entry_out_id[e]  <= '0;
+        end else begin
+          entry_valid[e]   <= bus.wdata[0];
+          entry_guar[e]    <= bus.wdata[1];
+          entry_queue[e]   <= bus.wdata[7:4];
+          entry_be_port[e] <= bus.wdata[10:8];
+          entry_out_id[e]  <= bus.wdata[15:12];
+        end
+      end
     end
+
+  end else begin : g_entries
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid   <= '0;
+        entry_guar    <= '0;
+        entry_queue   <= '0;
+        entry_be_port <= '0;
+        entry_out_id  <= '0;
+      end else if (table_write) begin
+        entry_valid[offset[3:0]]   <= bus.wdata[0];
+        entry_guar[offset[3:0]]    <= bus.wdata[1];
+        entry_queue[offset[3:0]]   <= bus.wdata[7:4];
+        entry_be_port[offset[3:0]] <= bus.wdata[10:8];
+        entry_out_id[offset[3:0]]  <= bus.wdata[15:12];
+      end
+    end
+
   end
 
   // ---------------------------------------------------------------------------
@@ -219,37 +257,102 @@ module rtr_input_stage
 
   assign drop_event = (lk_valid & lk_drop) | drop_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_count_q  <= '0;
-      drop_sticky_q <= 1'b0;
-    end else if (drops_write) begin
-      drop_count_q  <= bus.wdata[15:0];
-      drop_sticky_q <= bus.wdata[31];
-    end else if (drop_event) begin
-      drop_count_q  <= drop_count_q + {15'd0, ~&drop_count_q};
-      drop_sticky_q <= 1'b1;
-    end
-  end
+  if (LOW_POWER) begin : g_counter_gates
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      single_count_q <= '0;
-    end else if (single_write) begin
-      single_count_q <= bus.wdata[15:0];
-    end else if (single_error_q) begin
-      single_count_q <= single_count_q + {15'd0, ~&single_count_q};
-    end
-  end
+    // A counter is clocked only when it is written or counts
+    logic drop_clk;
+    logic single_clk;
+    logic double_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      double_count_q <= '0;
-    end else if (double_write) begin
-      double_count_q <= bus.wdata[15:0];
-    end else if (double_error_q) begin
-      double_count_q <= double_count_q + {15'd0, ~&double_count_q};
+    rtr_clock_gate u_drop_gate (
+      .clk         (clk),
+      .enable      (drops_write | drop_event),
+      .test_enable (scan_mode),
+      .gated_clk   (drop_clk)
+    );
+
+    rtr_clock_gate u_single_gate (
+      .clk         (clk),
+      .enable      (single_write | single_error_q),
+      .test_enable (scan_mode),
+      .gated_clk   (single_clk)
+    );
+
+    rtr_clock_gate u_double_gate (
+      .clk         (clk),
+      .enable      (double_write | double_error_q),
+      .test_enable (scan_mode),
+      .gated_clk   (double_clk)
+    );
+
+    always_ff @(posedge drop_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drop_count_q  <= '0;
+        drop_sticky_q <= 1'b0;
+      end else if (drops_write) begin
+        drop_count_q  <= bus.wdata[15:0];
+        drop_sticky_q <= bus.wdata[31];
+      end else begin
+        drop_count_q  <= drop_count_q + {15'd0, ~&drop_count_q};
+        drop_sticky_q <= 1'b1;
+      end
     end
+
+    always_ff @(posedge single_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        single_count_q <= '0;
+      end else if (single_write) begin
+        single_count_q <= bus.wdata[15:0];
+      end else begin
+        single_count_q <= single_count_q + {15'd0, ~&single_count_q};
+      end
+    end
+
+    always_ff @(posedge double_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        double_count_q <= '0;
+      end else if (double_write) begin
+        double_count_q <= bus.wdata[15:0];
+      end else begin
+        double_count_q <= double_count_q + {15'd0, ~&double_count_q};
+      end
+    end
+
+  end else begin : g_counters
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drop_count_q  <= '0;
+        drop_sticky_q <= 1'b0;
+      end else if (drops_write) begin
+        drop_count_q  <= bus.wdata[15:0];
+        drop_sticky_q <= bus.wdata[31];
+      end else if (drop_event) begin
+        drop_count_q  <= drop_count_q + {15'd0, ~&drop_count_q};
+        drop_sticky_q <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        single_count_q <= '0;
+      end else if (single_write) begin
+        single_count_q <= bus.wdata[15:0];
+      end else if (single_error_q) begin
+        single_count_q <= single_count_q + {15'd0, ~&single_count_q};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        double_count_q <= '0;
+      end else if (double_write) begin
+        double_count_q <= bus.wdata[15:0];
+      end else if (double_error_q) begin
+        double_count_q <= double_count_q + {15'd0, ~&double_count_q};
+      end
+    end
+
   end
 
   // ---------------------------------------------------------------------------
@@ -284,14 +387,41 @@ module rtr_input_stage
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp <= '0;
-    end else begin
-      rsp.hit   <= table_hit | drops_hit | single_hit | double_hit;
-      rsp.error <= table_hit & bus.write & table_refused;
-      rsp.rdata <= read_data;
+  if (LOW_POWER) begin : g_rsp_gate
+
+    // The response is all zero unless it holds a hit, so it is clocked only
+    // on a bus cycle and on the cycle that clears a hit
+    logic rsp_clk;
+
+    rtr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bus.valid | rsp.hit),
+      .test_enable (scan_mode),
+      .gated_clk   (rsp_clk)
+    );
+
+    always_ff @(posedge rsp_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rsp <= '0;
+      end else begin
+        rsp.hit   <= table_hit | drops_hit | single_hit | double_hit;
+        rsp.error <= table_hit & bus.write & table_refused;
+        rsp.rdata <= read_data;
+      end
     end
+
+  end else begin : g_rsp
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rsp <= '0;
+      end else begin
+        rsp.hit   <= table_hit | drops_hit | single_hit | double_hit;
+        rsp.error <= table_hit & bus.write & table_refused;
+        rsp.rdata <= read_data;
+      end
+    end
+
   end
 
 endmodule

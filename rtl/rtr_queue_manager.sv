@@ -6,7 +6,8 @@ module rtr_queue_manager
   import rtr_pkg::*;
 #(
   parameter int NUM_CONN   = 8,
-  parameter int PORT_INDEX = 0
+  parameter int PORT_INDEX = 0,
+  parameter bit LOW_POWER  = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -110,35 +111,87 @@ module rtr_queue_manager
     assign count_kept  = g_count_q[q] + {{(COUNT_BITS-1){1'b0}}, g_write[q]};
     assign count_taken = count_kept - 1'b1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        g_head_q[q]   <= FIRST;
-        g_tail_q[q]   <= FIRST;
-        g_count_q[q]  <= '0;
-        g_nonempty[q] <= 1'b0;
-        g_several[q]  <= 1'b0;
-        g_full[q]     <= 1'b0;
-      end else begin
-        if (g_write[q]) begin
+    if (LOW_POWER) begin : g_tail_gate
+
+      // The tail pointer steps on every edge of its clock, which runs only
+      // for a write into this queue
+      logic tail_clk;
+
+      rtr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (g_write[q]),
+        .test_enable (scan_mode),
+        .gated_clk   (tail_clk)
+      );
+
+      always_ff @(posedge tail_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          g_tail_q[q] <= FIRST;
+        end else begin
           g_tail_q[q] <= (g_tail_q[q] == LAST) ? FIRST : g_tail_q[q] + 1'b1;
         end
-        if (g_grant[q]) begin
-          g_head_q[q] <= (g_head_q[q] == LAST) ? FIRST : g_head_q[q] + 1'b1;
-        end
+      end
 
-        // The grant arrives late, so both outcomes are prepared
-        if (g_grant[q]) begin
-          g_count_q[q]  <= count_taken;
-          g_nonempty[q] <= count_kept > 1;
-          g_several[q]  <= count_kept > 2;
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          g_head_q[q]   <= FIRST;
+          g_count_q[q]  <= '0;
+          g_nonempty[q] <= 1'b0;
+          g_several[q]  <= 1'b0;
           g_full[q]     <= 1'b0;
         end else begin
-          g_count_q[q]  <= count_kept;
-          g_nonempty[q] <= count_kept > 0;
-          g_several[q]  <= count_kept > 1;
-          g_full[q]     <= count_kept == COUNT_BITS'(QUEUE_SIZE);
+          if (g_grant[q]) begin
+            g_head_q[q] <= (g_head_q[q] == LAST) ? FIRST : g_head_q[q] + 1'b1;
+          end
+
+          // The grant arrives late, so both outcomes are prepared
+          if (g_grant[q]) begin
+            g_count_q[q]  <= count_taken;
+            g_nonempty[q] <= count_kept > 1;
+            g_several[q]  <= count_kept > 2;
+            g_full[q]     <= 1'b0;
+          end else begin
+            g_count_q[q]  <= count_kept;
+            g_nonempty[q] <= count_kept > 0;
+            g_several[q]  <= count_kept > 1;
+            g_full[q]     <= count_kept == COUNT_BITS'(QUEUE_SIZE);
+          end
         end
       end
+
+    end else begin : g_pointers
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          g_head_q[q]   <= FIRST;
+          g_tail_q[q]   <= FIRST;
+          g_count_q[q]  <= '0;
+          g_nonempty[q] <= 1'b0;
+          g_several[q]  <= 1'b0;
+          g_full[q]     <= 1'b0;
+        end else begin
+          if (g_write[q]) begin
+            g_tail_q[q] <= (g_tail_q[q] == LAST) ? FIRST : g_tail_q[q] + 1'b1;
+          end
+          if (g_grant[q]) begin
+            g_head_q[q] <= (g_head_q[q] == LAST) ? FIRST : g_head_q[q] + 1'b1;
+          end
+
+          // The grant arrives late, so both outcomes are prepared
+          if (g_grant[q]) begin
+            g_count_q[q]  <= count_taken;
+            g_nonempty[q] <= count_kept > 1;
+            g_several[q]  <= count_kept > 2;
+            g_full[q]     <= 1'b0;
+          end else begin
+            g_count_q[q]  <= count_kept;
+            g_nonempty[q] <= count_kept > 0;
+            g_several[q]  <= count_kept > 1;
+            g_full[q]     <= count_kept == COUNT_BITS'(QUEUE_SIZE);
+          end
+        end
+      end
+
     end
 
   end
@@ -156,33 +209,81 @@ module rtr_queue_manager
   assign be_count_kept  = be_count_q + {{BE_BITS{1'b0}}, be_write};
   assign be_count_taken = be_count_kept - 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      be_head_q   <= '0;
-      be_tail_q   <= '0;
-      be_count_q  <= '0;
-      be_nonempty <= 1'b0;
-      be_several  <= 1'b0;
-      be_full     <= 1'b0;
-    end else begin
-      if (be_write) begin
+  if (LOW_POWER) begin : g_be_tail_gate
+
+    logic be_tail_clk;
+
+    rtr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (be_write),
+      .test_enable (scan_mode),
+      .gated_clk   (be_tail_clk)
+    );
+
+    always_ff @(posedge be_tail_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        be_tail_q <= '0;
+      end else begin
         be_tail_q <= be_tail_q + 1'b1;
       end
-      if (be_grant) begin
-        be_head_q <= be_head_q + 1'b1;
-      end
-      if (be_grant) begin
-        be_count_q  <= be_count_taken;
-        be_nonempty <= be_count_kept > 1;
-        be_several  <= be_count_kept > 2;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        be_head_q   <= '0;
+        be_count_q  <= '0;
+        be_nonempty <= 1'b0;
+        be_several  <= 1'b0;
         be_full     <= 1'b0;
       end else begin
-        be_count_q  <= be_count_kept;
-        be_nonempty <= be_count_kept > 0;
-        be_several  <= be_count_kept > 1;
-        be_full     <= be_count_kept == (BE_BITS+1)'(BE_SLOTS);
+        if (be_grant) begin
+          be_head_q <= be_head_q + 1'b1;
+        end
+        if (be_grant) begin
+          be_count_q  <= be_count_taken;
+          be_nonempty <= be_count_kept > 1;
+          be_several  <= be_count_kept > 2;
+          be_full     <= 1'b0;
+        end else begin
+          be_count_q  <= be_count_kept;
+          be_nonempty <= be_count_kept > 0;
+          be_several  <= be_count_kept > 1;
+          be_full     <= be_count_kept == (BE_BITS+1)'(BE_SLOTS);
+        end
       end
     end
+
+  end else begin : g_be_pointers
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        be_head_q   <= '0;
+        be_tail_q   <= '0;
+        be_count_q  <= '0;
+        be_nonempty <= 1'b0;
+        be_several  <= 1'b0;
+        be_full     <= 1'b0;
+      end else begin
+        if (be_write) begin
+          be_tail_q <= be_tail_q + 1'b1;
+        end
+        if (be_grant) begin
+          be_head_q <= be_head_q + 1'b1;
+        end
+        if (be_grant) begin
+          be_count_q  <= be_count_taken;
+          be_nonempty <= be_count_kept > 1;
+          be_several  <= be_count_kept > 2;
+          be_full     <= 1'b0;
+        end else begin
+          be_count_q  <= be_count_kept;
+          be_nonempty <= be_count_kept > 0;
+          be_several  <= be_count_kept > 1;
+          be_full     <= be_count_kept == (BE_BITS+1)'(BE_SLOTS);
+        end
+      end
+    end
+
   end
 
   // Output port of every queued best-effort flit
@@ -369,14 +470,39 @@ module rtr_queue_manager
     empty_flags[16]             = ~be_nonempty;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp <= '0;
-    end else begin
-      rsp.hit   <= empty_hit;
-      rsp.error <= empty_hit & bus.write;
-      rsp.rdata <= empty_hit ? empty_flags : '0;
+  if (LOW_POWER) begin : g_rsp_gate
+
+    logic rsp_clk;
+
+    rtr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bus.valid | rsp.hit),
+      .test_enable (scan_mode),
+      .gated_clk   (rsp_clk)
+    );
+
+    always_ff @(posedge rsp_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rsp <= '0;
+      end else begin
+        rsp.hit   <= empty_hit;
+        rsp.error <= empty_hit & bus.write;
+        rsp.rdata <= empty_hit ? empty_flags : '0;
+      end
     end
+
+  end else begin : g_rsp
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rsp <= '0;
+      end else begin
+        rsp.hit   <= empty_hit;
+        rsp.error <= empty_hit & bus.write;
+        rsp.rdata <= empty_hit ? empty_flags : '0;
+      end
+    end
+
   end
 
   // ---------------------------------------------------------------------------

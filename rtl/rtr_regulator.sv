@@ -6,7 +6,8 @@ module rtr_regulator
   import rtr_pkg::*;
 #(
   parameter int NUM_CONN   = 8,
-  parameter int PORT_INDEX = 0
+  parameter int PORT_INDEX = 0,
+  parameter bit LOW_POWER  = 1'b0
 ) (
   input  logic                                clk,
   // verilator lint_off SYNCASYNCNET
@@ -177,14 +178,39 @@ module rtr_regulator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp <= '0;
-    end else begin
-      rsp.hit   <= queue_hit;
-      rsp.error <= queue_hit & bus.write & access_refused;
-      rsp.rdata <= (queue_hit & ~bus.write) ? read_data : '0;
+  if (LOW_POWER) begin : g_rsp_gate
+
+    logic rsp_clk;
+
+    rtr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bus.valid | rsp.hit),
+      .test_enable (scan_mode),
+      .gated_clk   (rsp_clk)
+    );
+
+    always_ff @(posedge rsp_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rsp <= '0;
+      end else begin
+        rsp.hit   <= queue_hit;
+        rsp.error <= queue_hit & bus.write & access_refused;
+        rsp.rdata <= (queue_hit & ~bus.write) ? read_data : '0;
+      end
     end
+
+  end else begin : g_rsp
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rsp <= '0;
+      end else begin
+        rsp.hit   <= queue_hit;
+        rsp.error <= queue_hit & bus.write & access_refused;
+        rsp.rdata <= (queue_hit & ~bus.write) ? read_data : '0;
+      end
+    end
+
   end
 
   // --------------------------------------------------------------------------
