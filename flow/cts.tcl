@@ -76,7 +76,44 @@ foreach buffer $trunk {
 # ----------------------------------------------------------------------------
 
 # Without the skew bound the tree builder spends skew on timing.
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+set tree_options {}
+if {$cts_max_slew ne ""} {
+  lappend tree_options -max_slew $cts_max_slew
+}
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew {*}$tree_options
+
+# Clock ports over the fanout limit
+# With a slower slew aim the tree can drive a small clock's leaf buffers
+# straight from its port. The port's loads are then split by place under
+# buffers of their own, so that no clock net drives more than the limit.
+if {$clock_port_fanout ne ""} {
+  foreach port {clk cfg_clk} {
+    set net   [[$block findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x [$iterm getName /]]
+      }
+    }
+    set groups [expr {([llength $loads] + $clock_port_fanout - 1) / $clock_port_fanout}]
+    if {$groups < 2} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set size  [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set pins {}
+      foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        lappend pins [get_pins [lindex $load 1]]
+      }
+      insert_buffer -buffer_cell $clock_port_buffer -load_pins $pins \
+        -buffer_name ${port}_split_buffer_$group -net_name ${port}_split_$group
+    }
+    puts "clock port $port: [llength $loads] loads split under $groups buffers"
+  }
+  detailed_placement
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -19,7 +19,22 @@ foreach {layer adjustment} $route_adjustments {
 # whose pins overflowed the routing in front of the south channel and at the
 # middle. One site on each side of these cells spreads the fields.
 set_placement_padding -masters $padded_cells -left $cell_padding -right $cell_padding
+
+# Tie nets
+# Synthesis drives the reset pins of flops without a reset, constant D pins
+# and the SRAMs' tie pins from one tie cell of each kind. The placer's own
+# repair buffers those two nets across the die, and repair_tie_fanout then
+# gives a tie only to the first buffers of each tree. Held by dont_touch
+# through global placement, every load gets its own tie cell beside it.
+if {$tie_beside_loads} {
+  set tie_cells [get_cells -filter "ref_name == [lindex $tie_high 0] || ref_name == [lindex $tie_low 0]"]
+  set tie_nets  [get_nets -of_objects [get_pins -of_objects $tie_cells -filter "direction == output"]]
+  set_dont_touch $tie_nets
+}
 global_placement -timing_driven -density $place_density
+if {$tie_beside_loads} {
+  unset_dont_touch $tie_nets
+}
 
 # Spare cells
 # They are added ahead of stitching and the clock tree, so that the spare

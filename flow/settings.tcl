@@ -157,6 +157,7 @@ set dont_use_cells        {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_df
 set tie_high              {sg13g2_tiehi L_HI}
 set tie_low               {sg13g2_tielo L_LO}
 set tie_separation        5.0
+set tie_beside_loads      0
 set max_wire_length       1000
 set report_paths          20
 
@@ -170,6 +171,9 @@ set trunk_stages          5
 set root_stages           3
 set cluster_size          8
 set max_skew              0.2
+set cts_max_slew          {}
+set clock_port_fanout     {}
+set clock_port_buffer     sg13g2_buf_4
 
 # SRAM clock taps, stage delays at the slow corner
 set sram_clock_buffer     sg13g2_buf_4
@@ -187,6 +191,7 @@ set setup_margin          0.0
 set tie_tree_length       0
 set tie_tree_cells        {buf sg13g2_buf_4 inv sg13g2_inv_4}
 set hold_margin           0.1
+set power_recovery        0
 set repair_corners        {slow fast}
 
 # ----------------------------------------------------------------------------

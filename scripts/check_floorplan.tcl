@@ -277,6 +277,70 @@ if {$complete == 0 && $check_stage eq "floorplan"} {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers and inverters behind tie cells
+# ----------------------------------------------------------------------------
+
+# The timer gives a constant net no slew, so no repair sees a tie cell that
+# reaches its loads through a buffer tree. Released layouts are held to the
+# count that they were released with, and any other layout is allowed none.
+set released_tie_buffers {
+  noc_router            526
+  noc_router_eco1_metal 526
+  noc_router_c8         501
+  noc_router_f150       539
+}
+set layout [expr {$flow_variant eq "" ? "noc_router" : $flow_variant}]
+set tie_buffers_allowed 0
+if {[dict exists $released_tie_buffers $layout]} {
+  set tie_buffers_allowed [dict get $released_tie_buffers $layout]
+}
+
+# A spare buffer or inverter drives nothing, so it is no part of a tree.
+set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
+set front {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $tie_masters} {
+    lappend front $inst
+  }
+}
+set tie_cells [llength $front]
+set tie_buffers 0
+set roots {}
+while {[llength $front] > 0} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+          continue
+        }
+        set driven "NULL"
+        foreach pin [$cell getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driven [$pin getNet]
+          }
+        }
+        if {$driven eq "NULL" || [llength [$driven getITerms]] + [llength [$driven getBTerms]] < 2} {
+          continue
+        }
+        incr tie_buffers
+        lappend next $cell
+        if {[[$inst getMaster] getName] in $tie_masters} {
+          dict incr roots [$inst getName]
+        }
+      }
+    }
+  }
+  set front $next
+}
+verdict "tie buffers" [expr {$tie_buffers <= $tie_buffers_allowed}] \
+  "$tie_buffers buffers and inverters behind [dict size $roots] of $tie_cells tie cells (at most $tie_buffers_allowed)"
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
