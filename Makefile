@@ -62,6 +62,7 @@ signoff-early: $(BUILD)/flow/3_place.def
 ci: ci-level
 	$(MAKE) c8-ci-level
 	$(MAKE) f150-ci-level
+	$(MAKE) lp-ci-level
 
 ci-level: signoff-bench place check-floorplan equiv-place signoff-early
 
@@ -142,6 +143,7 @@ signoff: gds final-picture check-floorplan equiv-place
 	$(MAKE) eco1-metal-signoff
 	$(MAKE) signoff-c8
 	$(MAKE) f150-signoff
+	$(MAKE) lp-signoff
 
 # ============================================================================
 # Eight-connection derivative
@@ -220,6 +222,47 @@ f150-eco-benches:
 runs/layout_f150.png: $(F150_BUILD)/flow/final.png
 	convert $< -resize 900x -colors 64 PNG8:$@
 
+# ============================================================================
+# Power recovery revision
+# ============================================================================
+
+# The base's RTL at NUM_CONN = 6 with the clock gates of RTR_LOW_POWER, in
+# the base's outline, pins and grid and at the base's clocks and budgets. Any
+# target of the base runs on it as lp-TARGET.
+LP_BUILD   := build/noc_router_lp
+LP_DEFINES := RTR_LOW_POWER=1
+LP_MAKE    := $(MAKE) BUILD=$(LP_BUILD) NUM_CONN=6 FLOW_VARIANT=noc_router_lp \
+              SIGNOFF_CONFIG=signoff/noc_router_lp.toml RTL_DEFINES=$(LP_DEFINES) \
+              TB_DEFINES="RTR_NUM_CONN=6 $(LP_DEFINES)" PIN_SOURCE=$(FLOW_OUT)/2_floorplan.def
+
+# The revision's pins are placed where the base's floorplan has them
+lp-%: FORCE
+	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
+	$(LP_MAKE) $*
+
+.PHONY: lp-signoff checks-lp handoff-lp lp-eco-benches
+lp-signoff:
+	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
+	$(LP_MAKE) gds final-picture check-floorplan equiv equiv-place equiv-final
+	$(LP_MAKE) checks
+	signoff run signoff/noc_router_lp.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+
+checks-lp:
+	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
+	$(LP_MAKE) checks
+
+handoff: handoff-lp
+handoff-lp:
+	$(LP_MAKE) $(LP_BUILD)/handoff/noc_router/sha256sums.txt
+
+# Patched testbenches of both late changes with the revision's define set, in
+# the revision's build folder
+lp-eco-benches:
+	$(MAKE) BUILD=$(LP_BUILD) TB_DEFINES="RTR_NUM_CONN=6 $(LP_DEFINES)" eco1-bench eco2-bench
+
+runs/layout_lp.png: $(LP_BUILD)/flow/final.png
+	convert $< -resize 900x -colors 64 PNG8:$@
+
 # Table of the last whole sign-off of each database, generated for runs/
 SUMMARY_RUN ?= Runs of make signoff.
 
@@ -232,4 +275,5 @@ signoff-summary:
 	  build/signoff/noc_router_eco1_metal/report.json:$(EM_DIR)/6_final.def \
 	  build/signoff/noc_router_c8/report.json:$(C8_BUILD)/flow/6_final.def \
 	  build/signoff/noc_router_f150/report.json:$(F150_BUILD)/flow/6_final.def \
+	  build/signoff/noc_router_lp/report.json:$(LP_BUILD)/flow/6_final.def \
 	  --title "Sign-off figures of each database" --run "$(SUMMARY_RUN)" --output runs/signoff-summary.rst
