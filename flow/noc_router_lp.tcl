@@ -54,8 +54,3 @@ set clock_port_fanout     8
 # Sign-off extracts about 12% more capacitance than the stages estimate at
 # the slow corner. Setup repair aims 0.10 ns past zero to absorb that.
 set setup_margin          0.10
-
-# Sizing recovery gives spare slack back to smaller cells after setup repair
-# on the global routes, keeping the setup margin and the hold margin. It took
-# 0.19 mW.
-set power_recovery        100

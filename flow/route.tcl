@@ -76,13 +76,6 @@ global_route -start_incremental
 if {$setup_margin > 0 || [sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 }
-
-# Sizing recovery gives back drive where slack is spare, keeping the setup
-# margin, and hold is repaired after it.
-if {$power_recovery > 0} {
-  repair_timing -recover_power $power_recovery -skip_pin_swap -setup_margin $setup_margin \
-    -hold_margin $hold_margin
-}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

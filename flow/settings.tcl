@@ -191,7 +191,6 @@ set setup_margin          0.0
 set tie_tree_length       0
 set tie_tree_cells        {buf sg13g2_buf_4 inv sg13g2_inv_4}
 set hold_margin           0.1
-set power_recovery        0
 set repair_corners        {slow fast}
 
 # ----------------------------------------------------------------------------
