@@ -307,18 +307,20 @@ def split_power(instances_path, netlist_path, registers_path, clock_ports):
     return classes, groups, notes
 
 
+# Counts of every database for up to two, else of the first and the last
 def table(title, rows, databases, labels):
+    counted = range(len(databases)) if len(databases) <= 2 else (0, len(databases) - 1)
     header = [title]
-    for label in labels:
-        header += [f"{label} count", f"{label} mW"]
+    for index, label in enumerate(labels):
+        header += ([f"{label} count"] if index in counted else []) + [f"{label} mW"]
     if len(databases) > 1:
         header.append("difference mW")
     lines = []
     for row in rows:
         cells = [row]
-        for database in databases:
+        for index, database in enumerate(databases):
             count, watts = database.get(row, (0, 0.0))
-            cells += [f"{count:,}", f"{watts * 1e3:.2f}"]
+            cells += ([f"{count:,}"] if index in counted else []) + [f"{watts * 1e3:.2f}"]
         if len(databases) > 1:
             first, last = databases[0].get(row, (0, 0.0)), databases[-1].get(row, (0, 0.0))
             cells.append(f"{(last[1] - first[1]) * 1e3:+.2f}")
@@ -339,17 +341,19 @@ def main():
     parser.add_argument("--instances", required=True, help="power/instances.tsv of sign-off")
     parser.add_argument("--netlist", required=True, help="routed Verilog netlist of the same database")
     parser.add_argument("--registers", help="register record of the synthesis (synth_registers.tsv)")
-    parser.add_argument("--compare", nargs="+", metavar="FILE",
-                        help="INSTANCES NETLIST [REGISTERS] of a second database")
-    parser.add_argument("--labels", nargs=2, default=["base", "revision"], metavar="LABEL")
+    parser.add_argument("--compare", nargs="+", metavar="FILE", action="append", default=[],
+                        help="INSTANCES NETLIST [REGISTERS] of another database, once for each")
+    parser.add_argument("--labels", nargs="+", default=["base", "revision"], metavar="LABEL")
     parser.add_argument("--clocks", nargs="+", default=["clk", "cfg_clk"], help="clock ports")
     arguments = parser.parse_args()
 
     runs = [(arguments.instances, arguments.netlist, arguments.registers)]
-    if arguments.compare:
-        if len(arguments.compare) not in (2, 3):
+    for files in arguments.compare:
+        if len(files) not in (2, 3):
             fail("--compare takes INSTANCES NETLIST [REGISTERS]")
-        runs.append((arguments.compare + [None])[:3])
+        runs.append((files + [None])[:3])
+    if len(runs) > 2 and len(arguments.labels) != len(runs):
+        fail(f"--labels names {len(arguments.labels)} databases, not {len(runs)}")
     labels = arguments.labels[:len(runs)]
 
     results = [split_power(*run, arguments.clocks) for run in runs]
