@@ -24,6 +24,15 @@ The base was rebuilt in the same tree after the settings gained the
 derivative's hooks, and its routed DEF and netlist kept their hashes
 (570a644ff154 and 8a283f44c56c).
 
+The routed derivative of this run is drawn below (``c8-final-picture``,
+reduced by ``make runs/layout_c8.png`` and committed at c18d098). It is 4,157
+by 1,191 um, with the base's arrangement: the CPU and DMA SRAMs along the
+north edge, the flash and SDRAM SRAMs along the south edge, and the bridge
+SRAMs upright at the east end.
+
+.. image:: layout_c8.png
+   :width: 900
+
 2 Synthesis and outline
 =======================
 

@@ -29,6 +29,15 @@ its netlist 8a283f44c56c and DEF 570a644ff154, and the synthesized netlists
 of the base, the derivative and both late changes kept their hashes
 (f3cc79229413, 3a0d70bacdba, 17507028933c, ff2aa6f9cf4e).
 
+The grade runs the router at 150 MHz in the base's outline, pins and grid, so
+that it drops into the base's slot, with its own placement, clock tree and
+routes. Its routed database of attempt 6 (commit 15fd8ec) is drawn below by
+the picture step of ``make f150-signoff``, reduced by ``make
+runs/layout_f150.png`` and committed at 2f28d32.
+
+.. image:: layout_f150.png
+   :width: 900
+
 2 Synthesis
 ===========
 
