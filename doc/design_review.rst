@@ -307,3 +307,57 @@ are those of the run record *Speed grade noc_router_f150*.
          0.372 ns of setup, which a grade closing             patched testbenches run at 20/3 ns.         pass (section 6)
          near zero can't absorb.
    ====  =========================================  ========  ==========================================  ==================================
+
+9 Review of the power recovery revision
+=======================================
+
+The plan of the revision and its power budget were reviewed against the
+requirements, the plan and the per-instance power report of the base's
+release sign-off. The four findings below were fixed in the plan before the
+revision was laid out. Runs are those of the run table, and the sections
+named under "covered by" are those of the specification.
+
+.. table:: Findings on the power recovery revision
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix                                         covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   G1    A head pointer moves on its queue's        medium    Only the tail pointers (270 flops) are      the testbench on the revision, 12
+         grant, which comes from the grant loop.              gated by the base's pattern, from the       of 12 runs in each simulator
+         Gated by a registered enable such as the             registered write of their queue (section    (``make lp-bench``, ``make
+         non-empty flag and loading on every                  5.1). Head pointers, counts, headroom       lp-bench-four-state``), and
+         gated edge, a CPU queue holding 3 flits              counts, token counts and slacks stay        sign-off's mutant draw on the
+         and waiting for tokens at rate 0.5 steps             free-running. The gates and the clock       revision, runs 60 and 63
+         its head past unread slots, so reads and             tree reached the target, so no covering
+         flit order go wrong. With the grant kept             enable was built and none needs a proof
+         in the data path the function mends, but             or an assertion.
+         the enable's stuck-at-1 mutant changes no
+         port.
+   G2    Sizing recovery was to give 0.5 to 1 mW.   medium    Sizing recovery is budgeted at 0.2 mW       attempt table with power by group,
+         In the base's release sign-off the 2,805             (section 13.5), and the clock gates and     runs 50 to 62 (attempts 10 and 11
+         non-clock cells above drive 1 use 2.56               the clock tree carry the 11.3 mW needed.    in runs 59, 61 and 62)
+         mW, of which 0.33 mW is internal power.              Measured, it saved 0.19 mW but broke
+         The rest is switching of their own                   electrical limits at sign-off, so the
+         output nets, which a smaller cell does               revision has none.
+         not lower, so downsizing all of them
+         saves about 0.2 mW.
+   G3    The testbench holds the 12 runs that       medium    Idle power is not measured in this          none, a limit stated in section
+         sign-off allows, and every one sends                 revision, and the specification and the     13.5
+         flits. The workload's only stretches                 run record say so. Gating the data path
+         without flits are its start, with two                registers by their valid bit, which only
+         resets and 151 register accesses into                idle cycles would show, waits for a
+         the registers that the gates cover, and              revision that adds such a run.
+         its last 20 cycles.
+   G4    Each SRAM port's enables are one net,      medium    Each port's enables stay one net, and       the revision's sign-off power by
+         high on 67% (write) and 70% (read) of                section 13.4 says how sign-off forms the    group beside the access-count
+         the workload's cycles, which gives 68.7              figure and what the access count gives.     estimate (section 13.4), run 63
+         mW for the 15 macros at the kit's                    The revision changes no SRAM access, so
+         energies. The timer multiplies the two               its SRAM figure is the base's.
+         enables of a port as independent and
+         reports 47.9 mW. A wrapper that stops
+         reads by ``B_MEN`` alone, with ``B_REN``
+         tied high, would raise the figure by
+         about 9 mW while the power falls, and a
+         saved read is worth about 36 pJ in the
+         figure, not 26 pJ.
+   ====  =========================================  ========  ==========================================  ==================================

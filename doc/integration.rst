@@ -203,13 +203,15 @@ block.
 7 Hand-off files
 ================
 
-``make handoff`` builds the views of five databases, each in a folder of its
+``make handoff`` builds the views of six databases, each in a folder of its
 own. ``build/noc_router/handoff/noc_router`` holds the base,
 ``build/noc_router/handoff/noc_router_eco1_metal`` backlog promotion in metal
 (section 8), ``build/noc_router/handoff/noc_router_eco2`` the database with
 both late changes, ``build/noc_router_c8/handoff/noc_router`` the
-eight-connection derivative (section 9) and
-``build/noc_router_f150/handoff/noc_router`` the 150 MHz grade (section 10). The metal change's views come from
+eight-connection derivative (section 9),
+``build/noc_router_f150/handoff/noc_router`` the 150 MHz grade (section 10)
+and ``build/noc_router_lp/handoff/noc_router`` the power recovery revision
+(section 11). The metal change's views come from
 its own extraction with the technology LEF's via resistance and the cell
 Liberty that sign-off reads, as the derivative's do. Each folder holds the
 files below.
@@ -411,3 +413,52 @@ were written as the base's, one corner a session and from constraints
 without the driving cells. Neither late change is applied to the grade, and
 a change approved for it enters its RTL and a new layout rather than a patch
 of its routed database.
+
+11 Power recovery revision
+==========================
+
+``noc_router_lp`` is the base with 145 more clock gates, which lower its
+workload power (specification, section 13). Its function, registers, clocks
+and port budgets are the base's, and it is timed with the base's
+``func.sdc`` and ``shift.sdc``. Its outline, pin places, pin layers, pin
+order, grid and TopMetal1 straps are the base's, and its sign-off holds them
+to the base's routed DEF, so a top level changes nothing in its floorplan,
+pin channels or grid to take it in place of the base. Its hand-off files
+are in ``build/noc_router_lp/handoff/noc_router`` under the base's file
+names, built by ``make handoff``.
+
+What a top level changes is its clock plan and its power budget. The
+revision's clock tree is its own, so the insertion delay, port skew and
+SRAM advance below replace the base's in the top's clock plan. The figures
+come from the revision's recorded whole sign-off in runs/signoff.csv
+(commit 8bd1075, run 63) and the SRAM advance from the flow's clock report
+of its routed database (run record *Power recovery revision
+noc_router_lp*).
+
+.. table:: Figures of the revision that differ from the base
+
+   ======================================  ======================  ======================
+   figure                                  base                    revision
+   ======================================  ======================  ======================
+   ``clk`` insertion, slow / typ / fast    2.438, 1.532, 1.029 ns  2.567, 1.596, 1.055 ns
+   ``clk`` port skew, slow / typ / fast    0.071, 0.054, 0.046 ns  0.125, 0.055, 0.029 ns
+   ``cfg_clk`` insertion, slow / typ / f.  0.436, 0.272, 0.182 ns  0.437, 0.268, 0.174 ns
+   ``cfg_clk`` port skew, slow             0.002 ns                0.011 ns
+   ``clk`` register skew, slow             0.195 ns                0.246 ns
+   SRAM advance, slow                      0.923 to 1.034 ns       0.977 to 1.027 ns
+   SRAM advance, fast                      0.398 to 0.447 ns       0.405 to 0.454 ns
+   workload power, typical                 113.1 mW                97.3 mW
+   static drop, ``VDD``                    0.054% (0.651 mV)       0.051% (0.616 mV)
+   static drop, ``VSS``                    0.063% (0.754 mV)       0.057% (0.682 mV)
+   setup slack at sign-off, slow           +0.635 ns               +0.639 ns
+   hold slack at sign-off, fast            +0.099 ns               +0.062 ns
+   ======================================  ======================  ======================
+
+The revision's workload power at the typical corner is 97.25 mW (run 63),
+against the base's 113.1 mW (release 1.3 rebuild, run 48), and the top
+level's power budget for the block takes that figure. Like the base's, it
+counts the SRAMs as sign-off's timer does, 47.83 mW, where the access count
+gives 68.49 mW (specification, section 13.4). The feed points are
+the base's (``signoff/noc_router.power.toml``), so the top level's
+TopMetal2 straps and their vias serve both. Neither late change is applied
+to the revision.

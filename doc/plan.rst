@@ -446,6 +446,47 @@ cycle earlier or later loses no pulse.
 
 ``clk`` and ``cfg_clk`` are asynchronous.
 
+The power recovery revision (section 13) adds 145 clock gates on ``clk``
+with the parameter ``LOW_POWER`` set. They gate registers that only the
+register bus or a rare event writes, and the queue tail pointers. The base,
+its late changes, the derivative and the grade build none of them. Each
+gate is an ``rtr_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_mode`` as its
+test enable, and every flop behind it stays in the scan chains. A gated
+register loads on every edge of its gated clock and has no enable in its
+data path, so a fault of the enable is seen at the ports. The gates are
+listed below.
+
+.. table:: Clock gates of the power recovery revision
+
+   ==================================  ================  =====  =================================================
+   registers                           gates             flops  enable
+   ==================================  ================  =====  =================================================
+   lookup entry *e* (13 bits)          16 an input, 80   1,040  ``table_write`` with table offset bits 3 to 0
+                                                                equal to *e*
+   drop counter and its sticky flag    1 an input, 5     85     ``drops_write`` or ``drop_event`` (lookup of an
+                                                                invalid entry, or a write into a full queue)
+   single-error counter                1 an input, 5     80     ``single_write`` or ``single_error_q``
+   double-error counter                1 an input, 5     80     ``double_write`` or ``double_error_q``
+   response registers (34 bits)        3 an input, 15    510    ``bus.valid`` or ``rsp.hit``
+   guaranteed queue tail pointers      6 an input, 30    240    ``g_write[q]``, the write of queue *q*
+   best-effort queue tail pointer      1 an input, 5     30     ``be_write``
+   all                                 145               2,065
+   ==================================  ================  =====  =================================================
+
+A lookup entry of an input stage holds the valid, guaranteed, queue,
+best-effort port and outgoing ID fields. Each input has response registers
+(hit, error and 32-bit read data) in its input stage, queue manager and
+regulators. A response register is all zero unless it holds a hit, and it
+is clocked on every bus cycle and on the cycle that clears a hit, so it
+holds the base's value in every cycle.
+
+Every enable is a register or one decode of registered signals: the
+registered bus (valid, port, table offset, write and the check of refused
+values on the write data), the lookup registers and each queue's registered
+full flag. None comes from the grant loop, because a gate's enable must
+settle before the gate's own clock edge, which comes earlier than its
+flops'.
+
 5.2 Resets
 ----------
 
@@ -921,3 +962,215 @@ The grade takes neither late change, and keeps no margin for a patch of its
 routed database. A change approved for the grade enters its RTL and a new
 layout. The figures of the grade against the base's are in the integration
 notes, section 10.
+
+13 Power recovery revision
+==========================
+
+``noc_router_lp`` is the router for a chip that keeps the base's slot,
+clocks and function but gives the block a smaller power budget. It is the
+base's RTL at ``NUM_CONN`` = 6 with the define ``RTR_LOW_POWER`` set to 1,
+which sets the parameter ``LOW_POWER`` of ``noc_router`` (0 by default) and
+passes it to the input stages, queue managers and regulators. It drops into
+the base's slot in the chip. The outline of 4,008.48 by 1,145.34 um, the 15
+SRAMs and their places, the ports with their pin places and order, the grid
+and the layers are the base's, and its sign-off holds the ports, pins, pin
+order, outline and TopMetal1 straps to the base's routed database of
+release 1.0. Its synthesis, placement, clock tree and routing are its own.
+
+Every timing target is the base's, and the revision is timed with the
+base's constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``).
+The targets below are the new power target and those that hold the
+revision to the base's slot.
+
+.. table:: Targets of the power recovery revision
+
+   ===============================================  ==========================================
+   target                                           value
+   ===============================================  ==========================================
+   workload power, typical corner                   at most 101.8 mW, 10% below the base's
+                                                    113.1 mW, by sign-off's power check on
+                                                    the workload run of the base's testbench
+   cells                                            at most 60,000, as the base
+   static drop                                      at most 3% a rail, at the base's feed
+                                                    points
+   held to the base's routed database               ports, pins, pin order, outline and
+                                                    TopMetal1
+   ===============================================  ==========================================
+
+13.1 Where the base's power goes
+--------------------------------
+
+Sign-off's power check of the base in the release 1.3 clean rebuild (run
+48, workload run, typical corner) gives 113.1 mW. It is split below by cell
+class and, for the flops, by the register that each flop holds (run record
+*Power recovery revision noc_router_lp*, section 1).
+
+.. table:: Workload power of the base by group (release 1.3, typical)
+
+   ================================================  =======  ======
+   group                                             count    mW
+   ================================================  =======  ======
+   SRAMs                                                  15   47.85
+   clock tree buffers and inverters                    1,579   16.09
+   clock gates                                           125    0.27
+   other logic                                        49,012    8.52
+   flops, lookup entries                               1,040    5.82
+   flops, response registers                             510    2.93
+   flops, error and drop counters                        245    1.40
+   flops, queue tail pointers                            270    1.47
+   flops, head pointers and counts                       590    3.28
+   flops, headroom counts                                280    1.51
+   flops, token counts                                   720    4.25
+   flops, slacks                                         510    2.75
+   flops, data path                                    1,560   12.21
+   flops, spare                                           32    0.19
+   flops, rest (``cfg_clk`` side included)               540    2.99
+   flops behind gates, programmed fields               1,320    0.05
+   flops behind gates, best-effort port array            960    1.54
+   fill, antenna and tie cells                       167,644    0.00
+   all                                               226,952  113.11
+   ================================================  =======  ======
+
+Nearly all of a flop's power is the internal power of its clock pin. A flop
+clocked on every cycle takes about 6.2 uW, and one behind a closed gate
+about 0.04 uW. The lookup entries, response
+registers and error and drop counters (1,795 flops, 10.15 mW) are written
+only by the register bus or by a rare event, and the workload makes all its
+register accesses before its first flit. The queue tail pointers (270
+flops, 1.47 mW) change only when their queue is written.
+
+13.2 Clock gates
+----------------
+
+The revision adds the 145 clock gates of section 5.1 on 2,065 flops, which
+take 11.62 mW in the base. The block then has 270 clock gates. Head
+pointers, counts, headroom counts, token counts and slacks stay
+free-running. They change on grants and arrivals, so a gate could only
+cover them with an enable that holds in every cycle in which the register
+could change, and each such enable would need a proof or an assertion. These
+gates and the revision's own clock tree reached the target (section 13.3),
+so no covering enable was built and none needs a proof or an assertion.
+
+With the define at its default of 0 the synthesized netlists are the
+released ones: base f3cc79229413, derivative 3a0d70bacdba, grade
+83bf9a7507a7 and the two late changes 17507028933c and ff2aa6f9cf4e
+(synthesis at commit 752caed). The base's testbench passes unchanged on the
+revision, 12 of 12 runs in each simulator (``make lp-bench`` and ``make
+lp-bench-four-state``), because the gates change no port behaviour.
+
+13.3 Power of the revision
+--------------------------
+
+Sign-off's power of the revision by group is given below beside the base's,
+from its power check on the same workload run at the typical corner.
+
+.. table:: Workload power of the base and the revision by class (typical)
+
+   =============================  ==========  =======  ==============  ===========  =============
+   class                          base count  base mW  revision count  revision mW  difference mW
+   =============================  ==========  =======  ==============  ===========  =============
+   SRAMs                                  15    47.85              15        47.83          -0.02
+   flops behind clock gates            2,280     1.59           4,345         1.85          +0.26
+   free-running flops on clk           6,224    38.64           4,159        26.98         -11.66
+   free-running flops on cfg_clk          73     0.15              73         0.15          -0.00
+   clock tree, free-running            1,086    15.54           1,038        10.67          -4.88
+   clock tree behind gates               493     0.55             901         0.65          +0.10
+   clock gates                           125     0.27             270         0.60          +0.33
+   other logic                        49,012     8.52          47,615         8.51          -0.00
+   fill, antenna and tie cells       167,644     0.00         165,273         0.00          +0.00
+   total                             226,952   113.11         223,689        97.25         -15.86
+   =============================  ==========  =======  ==============  ===========  =============
+
+The revision takes 97.25 mW (run 63), 15.86 mW below the base and 4.55 mW
+below its target. The four gated register groups fell from 11.62 to
+0.27 mW, and the free-running clock tree from 15.54 to 10.67 mW, because it
+drives 2,065 fewer registers and its leaves aim at a slower slew. The 145
+new gates and the tree behind all gates take 0.43 mW more. The split by
+register group is in the run record *Power recovery revision
+noc_router_lp*, section 5.
+
+13.4 Power of the SRAMs
+-----------------------
+
+Sign-off's SRAM figure is not the access count times the kit's energies.
+The macros' Liberty puts the access energy on the clock pins, in tables
+that hold when a port's enables are high (33.45 pJ a write and 26.01 pJ a
+read for the 256x32 macro, 18.46 and 14.19 pJ for the 256x16). Each SRAM
+port's enables are one net, ``A_MEN`` with ``A_WEN`` on the write port and
+``B_MEN`` with ``B_REN`` on the read port, high on 66.3% and 69.7% of the
+workload's cycles in the base's release sign-off (run 48). The timer takes
+the two enables of a port as independent and multiplies their
+probabilities, so sign-off reports 47.85 mW for the 15 macros, where the
+access count at the kit's energies gives 68.49 mW
+(``scripts/sram_access.py``, which reproduces sign-off's figure from the
+same tables with the duties multiplied). A read saved lowers the read
+port's probability in both factors, so it is worth 36.12 pJ in sign-off's
+figure for the 256x32 macro, against 26.01 pJ in the Liberty. A wrapper
+that drove a port's two enables from different nets would change the figure
+and not the power, so each port's enables stay one net.
+
+The revision changes no SRAM access, so its SRAM figure is the base's. Its
+workload run gives the same duties, and 68.49 mW by the access count
+against sign-off's 47.83 mW (run 63).
+
+13.5 Implementation
+-------------------
+
+The layout settings (``flow/noc_router_lp.tcl``) add to the base's the
+following.
+
+- The cell Liberty that sign-off reads and the technology LEF's via
+  resistance in every stage.
+- The base's rows and sites (297 rows of 8,303 sites), and the base's pin
+  places read from its floorplan.
+- A setup margin of 0.10 ns at the slow corner in every repair, as in the
+  grade.
+- A tie cell beside each of its loads (``tie_beside_loads``), described
+  below.
+- A slew of 0.13 ns at the clock tree's leaves at the slow corner, in
+  place of the library's pace of 0.084 ns, which lets the tree drive its
+  sinks with smaller buffers. Sign-off limits the slew at clock pins to
+  150 ps at the typical corner, and the revision reaches 93 ps.
+- At most eight loads on a clock port (``clock_port_fanout``). At the
+  slower aim the tree drove the 11 leaf buffers of ``cfg_clk`` from its
+  port, so they are split under two buffers.
+
+Synthesis drives every constant (the reset pins of the 1,234 flops without
+a reset, constant D pins and the SRAMs' tie pins) from one tie cell of each
+kind. In the flows of the released layouts the timing-driven repair of
+global placement buffers those two nets across the die, and
+``repair_tie_fanout`` then gives a tie cell only to the first buffers of
+each tree. The timer gives a
+constant net no slew, so no repair sizes these buffers. The revision holds
+the tie nets by ``dont_touch`` through global placement, so that no tree is
+built, and ``repair_tie_fanout`` gives each load its own tie cell. The
+buffers and inverters behind tie cells on each routed database are given
+below. The floorplan check (item ``tie buffers``) counts them, and allows
+the released count for a released layout and none for any other.
+
+.. table:: Buffers and inverters behind tie cells
+
+   ====================================  =====  ============================
+   database                              count  run
+   ====================================  =====  ============================
+   base and its late changes             526    released layout, run 48
+   derivative                            501    released layout, run 48
+   grade, sized up (section 12.2)        539    released layout, run 48
+   revision                              0      run 63
+   ====================================  =====  ============================
+
+Sizing recovery on paths with slack was budgeted at 0.2 mW, because most of
+the power of the cells above drive 1 is the switching of their own nets,
+which a smaller cell does not lower. It saved 0.19 mW, but left a driver
+over its capacitance limit and two SRAM address pins over their slew limit
+at sign-off, and repairing them with a margin overflowed the global route,
+so the revision has none.
+
+Idle power is not measured. The testbench's 12 runs all send flits, so no
+run without traffic exists, and gating the data path registers by their
+valid bit, which only idle cycles would show, waits for a revision that
+adds such a run.
+
+The revision takes neither late change. Their patches still apply to its
+RTL with line offsets, and both patched testbenches pass with the define
+set, 24 of 24 runs (``make lp-eco-benches``).

@@ -466,3 +466,17 @@ driving cells. The view sessions read +0.101, +1.375 and +1.885 ns of setup
 and +0.160, +0.152 and +0.073 ns of hold at the slow, typical and fast
 corners, against sign-off's +0.308 ns setup at slow and +0.063 ns hold at
 fast. No top-level session has read these views.
+
+13 Views of the power recovery revision
+=======================================
+
+``make handoff`` also builds the views of the power recovery revision
+``noc_router_lp`` (run record *Power recovery revision noc_router_lp*) in
+``build/noc_router_lp/handoff/noc_router``, with the base's ``func.sdc``
+and ``shift.sdc``. They come from the revision's own extraction with the
+technology LEF's via resistance and the cell Liberty that sign-off reads,
+one corner a session, from constraints without the driving cells. The view
+sessions read +0.403, +2.123 and +2.698 ns of setup and +0.098, +0.059 and
++0.038 ns of hold at the slow, typical and fast corners (run 64, 21 s on 8
+threads), against sign-off's +0.639 ns setup at slow and +0.062 ns hold at
+fast. No top-level session has read these views.

@@ -99,3 +99,19 @@ noc_router_f150,setup_slack_ns,0.307622
 noc_router_f150,synth_cells,50026
 noc_router_f150,timed_endpoints,50818
 noc_router_f150,wire_length_um,5.32898e+06
+noc_router_lp,bench_cycles,16092
+noc_router_lp,bench_idle_latency_cycles,7
+noc_router_lp,bench_output_payload_mbps,8533.1
+noc_router_lp,cell_area_um2,1.05379e+06
+noc_router_lp,core_area_um2,4.47429e+06
+noc_router_lp,die_area_um2,4.59107e+06
+noc_router_lp,excepted_endpoints,14902
+noc_router_lp,exceptions,30
+noc_router_lp,hold_slack_ns,0.062142
+noc_router_lp,max_delays_ns,7.5
+noc_router_lp,period_ns,7.5
+noc_router_lp,power_mw,97.2516
+noc_router_lp,setup_slack_ns,0.638612
+noc_router_lp,synth_cells,47001
+noc_router_lp,timed_endpoints,51108
+noc_router_lp,wire_length_um,5.05535e+06
