@@ -182,7 +182,7 @@ figures for comparison.
    slow    base   +0.528      +0.635      +0.125      +0.241      -0.107
    fast    base   +2.585      +2.688      +0.079      +0.099      -0.103
    slow    c8     +0.734      +0.658      +0.140      +0.174      +0.076
-   fast    c8     +2.448      +2.869      +0.103      +0.091      -0.421
+   fast    c8     +2.448      +2.584      +0.103      +0.091      -0.136
    ======  =====  ==========  ==========  ==========  ==========  ==============
 
 At slow the flow now reads setup 0.08 ns above sign-off and hold 0.03 ns

@@ -48,7 +48,7 @@ at commit f21767c.
    standard-cell area                1,049,168 um2   1,257,850 um2
    setup, func, slow                 +0.635 ns       +0.658 ns
    hold, func, fast                  +0.099 ns       +0.091 ns
-   setup, func, fast                 +2.688 ns       +2.869 ns
+   setup, func, fast                 +2.688 ns       +2.584 ns
    setup and recovery, shift, slow   +2.521 ns       +1.302 ns
    output setup, func, slow          +1.101 ns       +0.895 ns
    clk insertion, mean, slow         2.438 ns        2.520 ns

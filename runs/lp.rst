@@ -509,6 +509,8 @@ figures (run 48).
    ``clk`` insertion, slow / typ / fast    2.438, 1.532, 1.029 ns  2.567, 1.596, 1.055 ns
    ``clk`` skew at the registers           0.195 ns                0.246 ns
    ``clk`` port skew, slow / typ / fast    0.071, 0.054, 0.046 ns  0.125, 0.055, 0.029 ns
+   SRAM clock advance, slow                0.923 to 1.034 ns       0.977 to 1.027 ns
+   SRAM clock advance, fast                0.398 to 0.447 ns       0.405 to 0.454 ns
    static drop, ``VDD`` / ``VSS``          0.054%, 0.063%          0.051%, 0.057%
    workload power, typical                 113.1 mW                97.3 mW
    clock power (tree and gates)            16.36 mW                11.92 mW
