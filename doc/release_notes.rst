@@ -8,8 +8,8 @@ noc_router release notes
 ========================
 
 ``noc_router`` is released as a set of routed databases for the top level:
-the base, its late changes, the eight-connection derivative and the 150 MHz
-speed grade. A release is one commit. A fresh clone of it with an empty
+the base, its late changes, the eight-connection derivative, the 150 MHz
+speed grade and the power recovery revision. A release is one commit. A fresh clone of it with an empty
 build folder is rebuilt and signed off by
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8``, under whose release bars
 any open item fails, and ``make handoff`` then builds the views in the same
@@ -18,9 +18,68 @@ of their routed netlists shows. Releases are listed newest first, and the run
 numbers are those of the run table (`Runs of noc_router
 <../runs/README.rst>`__).
 
-.. Release 1.4 goes here, above release 1.3.
+1 Release 1.4
+=============
 
-1 Release 1.3
+Release 1.4 is commit 57bd81f. It adds the power recovery revision
+``noc_router_lp`` and keeps the six databases of release 1.3 as they were.
+A fresh clone of it, with an empty build folder and beside the locked
+limits and testbench, was rebuilt and signed off by
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in 107 minutes: the
+seven databases to GDS, the project's checks of each, and the whole
+sign-off of each configuration with the release bars. All seven
+configurations gave SIGNOFF PASS with nothing open, and the lock check
+passed in each. The routed netlists of the six earlier databases were
+identical to their releases' (8a283f44c56c, c633be38d747, 4786505d0a57,
+0f790274bfa8, 24524838af33, 39726ef6f383), and the revision's to its
+recorded run's (d256f1a53850). ``make handoff`` then built the views of all
+six hand-off databases, the revision's included, in the same clone (run 65,
+run record `Release 1.4 <../runs/release-1.4.rst>`__, figures in `Sign-off
+figures of release 1.4 <../runs/release-1.4-summary.rst>`__).
+
+The revision's release figures are given below beside the base's, from the
+same release run. Its targets are the base's (section 2.1) with the
+workload power at most 101.8 mW.
+
+.. table:: Release 1.4, base and power recovery revision
+
+   ==================================  ======================  ======================
+   figure                              base                    revision
+   ==================================  ======================  ======================
+   func setup, slow / typical / fast   +0.635 / +2.115 /       +0.639 / +2.200 /
+                                       +2.688 ns               +2.746 ns
+   func hold, slow / typical / fast    +0.241 / +0.204 /       +0.195 / +0.120 /
+                                       +0.099 ns               +0.062 ns
+   shift setup, slow / typical / fast  +2.521 / +4.425 /       +1.060 / +3.600 /
+                                       +5.495 ns               +5.059 ns
+   ``clk`` insertion, slow / fast      2.438 / 1.029 ns        2.567 / 1.055 ns
+   static drop, VDD / VSS              0.054 / 0.063%          0.051 / 0.057%
+   workload power, typical             113.1 mW                97.3 mW
+   clock power, tree and gates         16.4 mW                 11.9 mW
+   output payload                      8,533 Mb/s              8,533 Mb/s
+   placed cells                        63,007                  63,610
+   routed netlist, SHA-256             8a283f44c56c            d256f1a53850
+   ==================================  ======================  ======================
+
+Closed in release 1.4: the power recovery revision in the base's slot, with
+145 clock gates behind ``RTR_LOW_POWER`` on the lookup entries, register-bus
+responses, error and drop counters and queue tail pointers, its clock tree
+built for the gated leaves, tie cells beside their loads, eleven attempts
+ranked by sign-off's power and timing, its project checks, whole sign-off,
+hand-off views, the base's testbench and both late changes' patched
+testbenches with the define set, and design review rows G1 to G4. The two
+findings of the review of release 1.3 are closed: the cause of the tie-cell
+buffer trees is fixed in the revision's flow and the floorplan check counts
+them, and the README is short again, with these release notes beside it.
+Continuous integration (``.ci/run``) passed on a clean clone of the release
+commit in 16 minutes. Open: the released layouts keep their tie-cell buffer
+trees (526 in the base and its changes, 501 in the derivative, 539 in the
+grade), the revision's idle power is not measured because the testbench has
+no run without traffic, and sizing recovery is not in the flow because it
+broke electrical limits at sign-off. What stays open otherwise is listed in
+section 2.2 and in the README.
+
+2 Release 1.3
 =============
 
 Release 1.3 is commit 2f28d32. It adds the 150 MHz speed grade
@@ -40,7 +99,7 @@ grade's included, in the same clone (run 48, run record `Release 1.3
 <../runs/release-1.3-summary.rst>`__).
 
 The grade's release figures are given below beside the base's, from the
-same release run. Its target table is in section 1.1.
+same release run. Its target table is in section 2.1.
 
 .. table:: Release 1.3, base and speed grade
 
@@ -73,7 +132,7 @@ closed without it. Open: the testbench is given its router period ahead of
 sign-off's rounded one, and the grade keeps no margin for a patch of its
 routed database (listed below). What stays open otherwise is unchanged.
 
-1.1 Targets against results
+2.1 Targets against results
 ---------------------------
 
 The tables of this section give every target at release 1.3, and the
@@ -211,7 +270,7 @@ either. Each sign-off run lists its undecided points in
 of its 33,499 points against the RTL (9,685 of 9,695 next states), and all
 9,695 registers against its synthesized netlist.
 
-1.2 Closed and open
+2.2 Closed and open
 -------------------
 
 What was closed and what stayed open at release 1.3 is listed below. The
@@ -258,10 +317,10 @@ Open, with the reason:
   guaranteed queue that fills behind a stalled receiver closes its input's
   window; the router's own outputs towards another router).
 - The planned size: 47,597 logic cells against the first estimate of 30,000
-  (section 1.1).
+  (section 2.1).
 - Equivalence with the RTL is proved at all but ten compare points in every
   database, the derivative's and the grade's included. The next states of
-  the ten ECC error flags rest on random runs (section 1.1).
+  the ten ECC error flags rest on random runs (section 2.1).
 - The clock figures of backlog promotion in metal are not equal to the
   base's, although the clock's cells and wires are: the new wires' coupling
   puts the mean ``clk`` insertion 3.9 ps later at the slow corner and the
@@ -312,7 +371,7 @@ Other listed differences:
   approved for it needs a new layout of the grade (specification, section
   12.2).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is commit 49b9bf5. It adds backlog promotion made in metal alone
@@ -362,9 +421,9 @@ review rows E1 to E5. The specification says why the credit reserve can't
 be made in metal on this base and what spares would let it. Open: the metal
 change's clock figures are 3.9 ps (insertion, slow) and 4.0 ps (skew) above
 the base's rather than equal, and its route rerouted two held signal nets
-(section 1.2). What stays open otherwise is unchanged and listed there.
+(section 2.2). What stays open otherwise is unchanged and listed there.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit 0f9726e. It adds the eight-connection derivative
@@ -383,7 +442,7 @@ derivative in the same clone (run 32, run record `Release 1.1
 <../runs/release-1.1-summary.rst>`__).
 
 The derivative's release figures are given below beside the base's, from
-the same release run. Its target table is in section 1.1.
+the same release run. Its target table is in section 2.1.
 
 .. table:: Release 1.1, base and derivative
 
@@ -414,9 +473,9 @@ whole sign-off, its bench at eight connections with its own mutants and
 coverage, the late changes' patched copies at eight connections, its
 hand-off views and design review rows D1 to D3. The derivative's layout
 stages time with sign-off's cell Liberty and the LEF's via resistance.
-What stays open is listed in section 1.2 and holds for both levels.
+What stays open is listed in section 2.2 and holds for both levels.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit 4374658. A fresh clone of it with an empty build
@@ -434,7 +493,7 @@ the base and of the database with both changes in the same clone.
 The release figures of each database are given below. Slack is the worst of
 each mode and corner, extracted, with 5% OCV, and equivalence is the routed
 netlist against its own RTL (base, or the RTL with the changes applied). In
-every database ten registers rest on random runs, as section 1.1 explains.
+every database ten registers rest on random runs, as section 2.1 explains.
 
 .. table:: Release 1.0 by database
 
@@ -457,11 +516,11 @@ every database ten registers rest on random runs, as section 1.1 explains.
    routed netlist, SHA-256             8a283f44c56c        c633be38d747        4786505d0a57
    ==================================  ==================  ==================  ==================
 
-What is closed and what stays open is listed in section 1.2. Neither late
+What is closed and what stays open is listed in section 2.2. Neither late
 change is approved yet, so the base is the database to integrate until they
 are (integration notes, section 8).
 
-5 RTL freeze
+6 RTL freeze
 ============
 
 The RTL is frozen at commit de58087. The outline it gives is 4,008.48 by
