@@ -280,3 +280,30 @@ follows.
 
 Every flit port is registered directly at the pins: the link register on the
 rx side and the output register on the tx side.
+
+6 Grant order with deadlines from arrival
+=========================================
+
+The revision with deadlines from arrival (``noc_router_ts``) keeps the
+ports, timing and outcomes above, and changes only the order in which
+guaranteed flits are granted. A guaranteed flit's slack counts down from its
+write into its queue, the cycle after its lookup, not from the cycle in
+which it becomes head. The rule and the cycle in which each flit's deadline
+is taken are given in the *Calvert-RTR specification*, section 14.1.
+
+- Guaranteed flits of one queue still leave in their arrival order, so a
+  connection is never reordered.
+- An input offers, among its eligible heads, the one with the least slack,
+  so a head that has waited behind others of its own queue competes with
+  its own age, and no longer as if it had arrived when its predecessor
+  left.
+- An output grants, among the guaranteed offers to it, the one with the
+  least slack, ties to the lower input index as before. Flits of two inputs
+  are therefore ordered by arrival plus relative deadline, for every age up
+  to the saturation of the slack at -65,536.
+- A deadline write applies to every flit whose slack is formed after it. A
+  flit written into an empty queue is formed in its write cycle, so it keeps
+  the deadline in force then. The last table row on deadlines above applies
+  to the base and its variants.
+- A flit written into an empty queue is offered in the same cycle as in the
+  base, so the idle latency is unchanged.

@@ -1174,3 +1174,169 @@ adds such a run.
 The revision takes neither late change. Their patches still apply to its
 RTL with line offsets, and both patched testbenches pass with the define
 set, 24 of 24 runs (``make lp-eco-benches``).
+
+14 Revision with deadlines from arrival
+=======================================
+
+``noc_router_ts`` orders guaranteed flits by their arrival plus the
+relative deadline, as the function asks, where the base counts a flit's
+slack from the cycle in which it becomes head (review row S2). It is the
+power recovery revision of section 13 at ``NUM_CONN`` = 6 with a second
+define, ``RTR_ARRIVAL_STAMP`` = 1, which sets the parameter
+``ARRIVAL_STAMP`` of ``noc_router`` (0 by default) and passes it to the
+queue managers, regulators and allocator. With the define at 0 every
+released netlist is unchanged. The revision is its own flat block with its
+own outline (section 14.8), and takes neither late change.
+
+The targets are the base's, with those below in place of the base's size
+and outline. There is no power target, and the revision's workload power is
+recorded beside the power recovery revision's.
+
+.. table:: Targets of the revision
+
+   =========================================  ==========================================
+   target                                     value
+   =========================================  ==========================================
+   clocks, budgets, crossings, resets         the base's, in modes ``func`` and ``shift``
+   cells                                      at most 120,000, twice the estimate of
+                                              about 60,000 logic cells
+   die area                                   5.0 to 6.2 mm2
+   output payload, workload run               at least 8,500 Mbit/s
+   idle latency of an eligible connection     at most 8 cycles
+   static drop                                at most 3% a rail
+   =========================================  ==========================================
+
+14.1 Slack rule
+---------------
+
+A guaranteed flit's write cycle *w* is the cycle in which it is written
+into its queue, which is the cycle after its lookup. Its slack in cycle
+*t* > *w* is
+
+    slack(t) = max(D - (t - w - 1), -65536)
+
+where *D* is the relative deadline of its queue in force in the flit's
+formation cycle, defined in section 14.2. The slack is a 17-bit signed
+count, as in the base, and saturates at its most negative value. A flit
+written into an empty queue, or into a queue whose last flit is granted in
+the same cycle, is formed in its write cycle and has slack *D* in cycle
+*w* + 1, its first cycle as head, exactly as in the base. Flits behind
+others of their own queue now age from their own write cycle, so the
+workload's figures change only where queues hold two or more flits.
+
+A deadline write changes the slack only of flits formed after it. A flit
+already formed keeps counting down from the deadline in force at its
+formation. Best-effort flits carry no slack.
+
+14.2 Slack registers and their formation
+----------------------------------------
+
+Each guaranteed queue keeps five slack registers, one for each of the
+positions 0 (the head) to 4 behind it. Register *k* holds the slack that
+the flit at position *k* will have in the following cycle, as the base's
+head register does, counts down by one a cycle with saturation, and has a
+formed bit. A register is taken while it is formed or while the read of its
+flit's stamp is in flight. Taken registers are always positions 0 to
+*n* - 1 for some taken count *n*, and a flit at a position of 5 or more, or
+one whose stamp has not yet been read, is unread.
+
+A grant of the queue moves every register down one position, and each
+flit's read in flight follows its flit. A slack is formed in one of two
+ways, and in each case it goes into the register of its own flit's position
+after the cycle's grant.
+
+.. table:: Formation of a slack register
+
+   ===========  ===========================================  ==================  ===================================
+   formation    condition in the write or read cycle         formation cycle     value at the end of that cycle
+   ===========  ===========================================  ==================  ===================================
+   bypass       a flit is written, the queue holds no        write cycle *w*     *D* - 1
+                unread flit after this cycle's read, and
+                its position after the grant is below 5
+   read-ahead   the queue is offered by its input, has an    *c* + 2, for a      *D* - 1 - (*c* + 2 - *w*),
+                unread flit and a taken count below 5        read in cycle *c*   saturated at -65,536
+   ===========  ===========================================  ==================  ===================================
+
+In both cases *D* is the deadline register's value in the formation cycle.
+Every guaranteed flit has its 16-bit arrival stamp, the stamp counter's
+value in its write cycle, written into the stamp memory at its slot in that
+cycle, whether it is bypassed or not. The read-ahead reads the stamp of the queue's first
+unread flit in cycle *c*, registers it beside the macro's pins at the end of
+*c* + 1, and forms the slack from it during *c* + 2.
+
+14.3 Read-ahead and bypass
+--------------------------
+
+Each input makes at most one stamp read a cycle, for the queue that its
+offer register offers, before the grant is known. The read is made only
+when that queue holds an unread flit and fewer than five registers are
+taken, and it is addressed to the queue's first unread flit, the slot
+behind every taken register. Its register counts as taken from the read
+cycle on. A slot is therefore read only while it holds a flit that was
+written in an earlier cycle, and never while it is being written, because
+the slot written in a cycle is the queue's tail. A register that the read
+will fill stays reserved when grants move its flit down, so a bypass and a
+read never meet on one register.
+
+A grant implies an offer, and so a read whenever one is allowed. The taken
+count is therefore always at least the smaller of the queue's count and 4,
+and positions 0 to 3 are never unread. One grant a cycle is
+sustained: a flit read in cycle *c* at position 4 is formed at the end of
+*c* + 2, when it has reached position 1 after three grants, which is where
+the next offer if granted needs it in cycle *c* + 3. With four registers a
+read would have to be made into a register that might never come free, so
+the revision keeps five.
+
+14.4 Stamp counter and wraps
+----------------------------
+
+Each input has a 16-bit stamp counter that counts every ``clk`` cycle and
+is cleared by the router reset, so the five counters are equal. The counter
+wraps every 65,536 cycles, and a flit can wait behind a receiver that
+returns no credit for longer than that before its slack saturates, which
+happens at an age of *D* + 65,537 cycles, at most 131,072. Each queue
+therefore counts its unread flits that have seen at least one, two and
+three counter wraps since their write cycle. A wrap is the clock edge at
+which the counter steps from 65,535 to 0, and a wrap at the edge that ends
+a flit's write cycle counts for that flit. At each wrap the three counts
+become the queue's unread count after the edge, the old first count and
+the old second count, and a read takes the queue's oldest unread flit from
+every non-zero count. The read's wrap count, 0 to 3, is the number of
+non-zero counts, and grows by one at each wrap while the read is in flight,
+up to 3. The flit's age in its formation cycle is
+
+    age = 65536 x wraps + counter - stamp
+
+which is exact up to three wraps, and beyond every age at which the slack
+is saturated. The slack of section 14.2 is then exact for every age.
+
+14.5 Offers and the grant loop
+------------------------------
+
+A guaranteed queue is eligible as held only while its position 0 register
+is formed, and as the offered queue's next offer if granted only while its
+position 1 register is formed, beside the base's conditions of sections 3.3
+and 3.4. The next offer if granted takes the next head's slack from the
+position 1 register, in place of the deadline register, so the loop keeps
+the base's depth. The subtractions of the read-ahead (counter less stamp,
+deadline less age) lie between the stamp's pin register and the slack
+registers, outside the loop.
+
+14.6 Resets
+-----------
+
+A router reset clears the stamp counters, every slack register and formed
+bit, the taken counts, the wrap counts and the reads in flight, together
+with the queues of section 5.2. The stamp memories are not cleared, but
+every slot is then free and none is read before it is written again. The
+first flit written after the reset finds its queue empty and is formed by
+bypass in its write cycle. A register-port reset touches none of these.
+
+14.7 Memories
+-------------
+
+Each input gets a fourth macro, an ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+stamp memory behind the ``rtr_sram_2p`` wrapper, with its test and mask
+pins tied as the others'. Port A writes the stamp at the flit's slot in its
+write cycle, and port B makes the read-ahead. Only the 192 guaranteed slots
+are used. The block has 20 macros, 1,537,872 um2 of them.

@@ -13,11 +13,17 @@
 `define RTR_LOW_POWER 0
 `endif
 
+// The revision with deadlines from arrival stamps each guaranteed flit
+`ifndef RTR_ARRIVAL_STAMP
+`define RTR_ARRIVAL_STAMP 0
+`endif
+
 module noc_router
   import rtr_pkg::*;
 #(
   parameter int NUM_CONN  = `RTR_NUM_CONN,
-  parameter bit LOW_POWER = `RTR_LOW_POWER
+  parameter bit LOW_POWER     = `RTR_LOW_POWER,
+  parameter bit ARRIVAL_STAMP = `RTR_ARRIVAL_STAMP
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -228,6 +234,14 @@ module noc_router
   logic [NUM_PORTS-1:0][NUM_CONN-1:0][DL_BITS-1:0]    deadline;
   logic [NUM_PORTS-1:0][NUM_CONN-1:0][PORT_BITS-1:0]  route;
 
+  logic [NUM_PORTS-1:0][NUM_CONN-1:0][SLACK_BITS-1:0] slack_head;
+  logic [NUM_PORTS-1:0][NUM_CONN-1:0][SLACK_BITS-1:0] slack_second;
+  logic [NUM_PORTS-1:0][NUM_CONN-1:0]                 head_formed;
+  logic [NUM_PORTS-1:0][NUM_CONN-1:0]                 second_formed;
+  logic [NUM_PORTS-1:0][NUM_CONN-1:0]                 offer_ready_a;
+  logic [NUM_PORTS-1:0][NUM_CONN-1:0]                 offer_ready_b;
+  logic [NUM_PORTS-1:0][NUM_CONN-1:0][SLACK_BITS-1:0] offer_slack;
+
   logic [NUM_PORTS-1:0]                               offer_valid;
   logic [NUM_PORTS-1:0]                               offer_guar;
   logic [NUM_PORTS-1:0][QIDX_BITS-1:0]                offer_queue;
@@ -268,9 +282,10 @@ module noc_router
     );
 
     rtr_queue_manager #(
-      .NUM_CONN   (NUM_CONN),
-      .PORT_INDEX (p),
-      .LOW_POWER  (LOW_POWER)
+      .NUM_CONN      (NUM_CONN),
+      .PORT_INDEX    (p),
+      .LOW_POWER     (LOW_POWER),
+      .ARRIVAL_STAMP (ARRIVAL_STAMP)
     ) u_queue (
       .clk          (clk),
       .rst_n        (rst_sync_n),
@@ -297,17 +312,23 @@ module noc_router
       .be_port_next (be_port_next[p]),
       .xb_valid     (xb_valid[p]),
       .xb_port      (xb_port[p]),
-      .xb_flit      (xb_flit[p]),
-      .bus          (cfg_bus),
-      .rsp          (rsp_queue[p])
+      .xb_flit       (xb_flit[p]),
+      .deadline      (deadline[p]),
+      .slack_head    (slack_head[p]),
+      .slack_second  (slack_second[p]),
+      .head_formed   (head_formed[p]),
+      .second_formed (second_formed[p]),
+      .bus           (cfg_bus),
+      .rsp           (rsp_queue[p])
     );
 
     assign queue_idle[p] = ~g_nonempty[p] & ~pipe_busy[p];
 
     rtr_regulator #(
-      .NUM_CONN   (NUM_CONN),
-      .PORT_INDEX (p),
-      .LOW_POWER  (LOW_POWER)
+      .NUM_CONN      (NUM_CONN),
+      .PORT_INDEX    (p),
+      .LOW_POWER     (LOW_POWER),
+      .ARRIVAL_STAMP (ARRIVAL_STAMP)
     ) u_regulator (
       .clk         (clk),
       .rst_n       (rst_sync_n),
@@ -329,18 +350,31 @@ module noc_router
       .rsp         (rsp_regulator[p])
     );
 
+    // A head is offered only once its slack is formed
+    if (ARRIVAL_STAMP) begin : g_formed
+      assign offer_ready_a[p] = ready_a[p] & second_formed[p];
+      assign offer_ready_b[p] = ready_b[p] & head_formed[p];
+      assign offer_slack[p]   = slack_head[p];
+    end else begin : g_head
+      assign offer_ready_a[p] = ready_a[p];
+      assign offer_ready_b[p] = ready_b[p];
+      assign offer_slack[p]   = slack_next[p];
+    end
+
   end
 
   // Offer selection and output grant
   rtr_allocator #(
-    .NUM_CONN (NUM_CONN)
+    .NUM_CONN      (NUM_CONN),
+    .ARRIVAL_STAMP (ARRIVAL_STAMP)
   ) u_allocator (
     .clk            (clk),
     .rst_n          (rst_sync_n),
-    .ready_a        (ready_a),
-    .ready_b        (ready_b),
-    .slack_next     (slack_next),
+    .ready_a        (offer_ready_a),
+    .ready_b        (offer_ready_b),
+    .slack_next     (offer_slack),
     .deadline       (deadline),
+    .slack_second   (slack_second),
     .route          (route),
     .be_nonempty    (be_nonempty),
     .be_several     (be_several),

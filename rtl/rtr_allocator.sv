@@ -5,7 +5,8 @@
 module rtr_allocator
   import rtr_pkg::*;
 #(
-  parameter int NUM_CONN = 8
+  parameter int NUM_CONN      = 8,
+  parameter bit ARRIVAL_STAMP = 1'b0
 ) (
   input  logic                                               clk,
   input  logic                                               rst_n,
@@ -13,6 +14,9 @@ module rtr_allocator
   input  logic [NUM_PORTS-1:0][NUM_CONN-1:0]                 ready_b,
   input  logic [NUM_PORTS-1:0][NUM_CONN-1:0][SLACK_BITS-1:0] slack_next,
   input  logic [NUM_PORTS-1:0][NUM_CONN-1:0][DL_BITS-1:0]    deadline,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [NUM_PORTS-1:0][NUM_CONN-1:0][SLACK_BITS-1:0] slack_second,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [NUM_PORTS-1:0][NUM_CONN-1:0][PORT_BITS-1:0]  route,
   input  logic [NUM_PORTS-1:0]                               be_nonempty,
   input  logic [NUM_PORTS-1:0]                               be_several,
@@ -216,6 +220,7 @@ module rtr_allocator
     logic [NUM_CONN-1:0]                 first_held;
     logic [NUM_CONN-1:0]                 first_granted;
     logic [DL_BITS-1:0]                  renewed_deadline;
+    logic [SLACK_BITS-1:0]               renewed_slack;
     logic [NUM_CONN-1:0]                 renewed_first;
     logic [NUM_CONN-1:0][SLACK_BITS-1:0] granted_slack;
     logic [NUM_PORTS-1:0]                be_head_target;
@@ -255,10 +260,16 @@ module rtr_allocator
     // Head order if the offer is granted. The extra low bit lets one
     // comparator give less-or-equal against higher queues and less-than
     // against lower ones, so ties still go to the lower queue.
+    // With deadlines from arrival the next head's slack is already formed
     always_comb begin
       renewed_deadline = '0;
+      renewed_slack    = '0;
       for (int q = 0; q < NUM_CONN; q++) begin
         renewed_deadline = renewed_deadline | ({DL_BITS{offer[p].selected[q]}} & deadline[p][q]);
+        renewed_slack    = renewed_slack | ({SLACK_BITS{offer[p].selected[q]}} & slack_second[p][q]);
+      end
+      if (!ARRIVAL_STAMP) begin
+        renewed_slack = {1'b0, renewed_deadline};
       end
       for (int q = 0; q < NUM_CONN; q++) begin
         logic renewed_lower;
@@ -266,8 +277,8 @@ module rtr_allocator
         for (int l = 0; l < q; l++) begin
           renewed_lower = renewed_lower | offer[p].selected[l];
         end
-        renewed_first[q] = signed'({1'b0, renewed_deadline, ~renewed_lower}) <= signed'({slack_next[p][q], 1'b0});
-        granted_slack[q] = offer[p].selected[q] ? {1'b0, renewed_deadline} : slack_next[p][q];
+        renewed_first[q] = signed'({renewed_slack, ~renewed_lower}) <= signed'({slack_next[p][q], 1'b0});
+        granted_slack[q] = offer[p].selected[q] ? renewed_slack : slack_next[p][q];
       end
       for (int i = 0; i < NUM_CONN; i++) begin
         before_granted[i][i] = 1'b1;

@@ -7,7 +7,8 @@ module rtr_queue_manager
 #(
   parameter int NUM_CONN   = 8,
   parameter int PORT_INDEX = 0,
-  parameter bit LOW_POWER  = 1'b0
+  parameter bit LOW_POWER  = 1'b0,
+  parameter bit ARRIVAL_STAMP = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -39,6 +40,15 @@ module rtr_queue_manager
   output logic                 xb_valid,
   output logic [PORT_BITS-1:0] xb_port,
   output logic [FLIT_BITS-1:0] xb_flit,
+
+  // Slack registers of the revision with deadlines from arrival
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [NUM_CONN-1:0][DL_BITS-1:0]    deadline,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [NUM_CONN-1:0][SLACK_BITS-1:0] slack_head,
+  output logic [NUM_CONN-1:0][SLACK_BITS-1:0] slack_second,
+  output logic [NUM_CONN-1:0]                 head_formed,
+  output logic [NUM_CONN-1:0]                 second_formed,
 
   // The only register here is read-only, so the write data is not used
   /* verilator lint_off UNUSEDSIGNAL */
@@ -396,6 +406,278 @@ module rtr_queue_manager
   end
 
   assign xb_flit = read_data_q;
+
+  // ---------------------------------------------------------------------------
+  // Arrival stamps and slack registers
+  // ---------------------------------------------------------------------------
+
+  if (ARRIVAL_STAMP) begin : g_stamp
+
+    localparam int POSITIONS   = 5;
+    localparam int TAKEN_BITS  = 3;
+    localparam int AGE_BITS    = 18;
+    localparam logic [SLACK_BITS-1:0] SLACK_MOST_LATE = {1'b1, {(SLACK_BITS - 1){1'b0}}};
+    localparam logic signed [AGE_BITS:0] FORMED_FLOOR = -19'sd65536;
+
+    // Stamp counter, equal in every input after reset
+    logic [15:0] stamp_count_q;
+    logic        wrap;
+
+    assign wrap = &stamp_count_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stamp_count_q <= '0;
+      end else begin
+        stamp_count_q <= stamp_count_q + 16'd1;
+      end
+    end
+
+    // Per-queue state
+    logic [NUM_CONN-1:0][TAKEN_BITS-1:0]              taken_count_q;
+    logic [NUM_CONN-1:0][SLOT_BITS-1:0]               read_ptr_q;
+    logic [NUM_CONN-1:0][2:0][COUNT_BITS-1:0]         wrapped_q;
+    logic [NUM_CONN-1:0][POSITIONS-1:0][SLACK_BITS-1:0] slack_q;
+    logic [NUM_CONN-1:0][POSITIONS-1:0]               formed_q;
+
+    // Read-ahead of the offered queue
+    logic [NUM_CONN-1:0] unread;
+    logic [NUM_CONN-1:0] read_issue;
+    logic [SLOT_BITS-1:0] stamp_read_slot;
+    logic [TAKEN_BITS-1:0] read_position;
+    logic [1:0]           read_wraps;
+
+    always_comb begin
+      stamp_read_slot = '0;
+      read_position   = '0;
+      read_wraps      = '0;
+      for (int q = 0; q < NUM_CONN; q++) begin
+        unread[q]     = g_count_q[q] > COUNT_BITS'(taken_count_q[q]);
+        read_issue[q] = offer_valid & read_target[q] & unread[q] & (taken_count_q[q] < TAKEN_BITS'(POSITIONS));
+        stamp_read_slot = stamp_read_slot | (read_ptr_q[q] & {SLOT_BITS{read_target[q]}});
+        read_position   = read_position | (taken_count_q[q] & {TAKEN_BITS{read_target[q]}});
+        if (read_target[q]) begin
+          read_wraps = 2'(wrapped_q[q][0] != '0) + 2'(wrapped_q[q][1] != '0) + 2'(wrapped_q[q][2] != '0);
+        end
+      end
+    end
+
+    // Stamp memory, written for every guaranteed flit
+    logic [15:0] stamp_dout;
+
+    rtr_sram_2p #(
+      .WIDTH (16)
+    ) u_sram_stamp (
+      .clk    (clk),
+      .a_en   (write_en & lk_guar),
+      .a_addr (write_slot),
+      .a_din  (stamp_count_q),
+      .b_en   (|read_issue),
+      .b_addr (stamp_read_slot),
+      .b_dout (stamp_dout)
+    );
+
+    // Reads in flight. Each keeps its flit's position, which falls with
+    // every grant of its queue.
+    logic                  issued_q;
+    logic [NUM_CONN-1:0]   issued_queue_q;
+    logic [TAKEN_BITS-1:0] issued_position_q;
+    logic [1:0]            issued_wraps_q;
+    logic                  landing_q;
+    logic [NUM_CONN-1:0]   landing_queue_q;
+    logic [TAKEN_BITS-1:0] landing_position_q;
+    logic [1:0]            landing_wraps_q;
+    logic [15:0]           stamp_q;
+
+    function automatic logic [1:0] wraps_step(input logic [1:0] wraps, input logic step);
+      return (step && wraps != 2'd3) ? wraps + 2'd1 : wraps;
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issued_q           <= 1'b0;
+        issued_queue_q     <= '0;
+        issued_position_q  <= '0;
+        issued_wraps_q     <= '0;
+        landing_q          <= 1'b0;
+        landing_queue_q    <= '0;
+        landing_position_q <= '0;
+        landing_wraps_q    <= '0;
+      end else begin
+        issued_q           <= |read_issue;
+        issued_queue_q     <= read_issue;
+        issued_position_q  <= read_position - TAKEN_BITS'(|(read_issue & g_grant));
+        issued_wraps_q     <= wraps_step(read_wraps, wrap);
+        landing_q          <= issued_q;
+        landing_queue_q    <= issued_queue_q;
+        landing_position_q <= issued_position_q - TAKEN_BITS'(|(issued_queue_q & g_grant));
+        landing_wraps_q    <= wraps_step(issued_wraps_q, wrap);
+      end
+    end
+
+    // The stamp is registered straight from the macro pins, as the flit is
+    always_ff @(posedge clk) begin
+      stamp_q <= stamp_dout;
+    end
+
+    // Formation of a read-ahead slack: deadline less one less the age
+    logic [DL_BITS-1:0]    landing_deadline;
+    logic [AGE_BITS-1:0]   age;
+    logic [AGE_BITS:0]     formed_wide;
+    logic [SLACK_BITS-1:0] formed_slack;
+
+    always_comb begin
+      landing_deadline = '0;
+      for (int q = 0; q < NUM_CONN; q++) begin
+        landing_deadline = landing_deadline | (deadline[q] & {DL_BITS{landing_queue_q[q]}});
+      end
+    end
+
+    assign age          = {landing_wraps_q, stamp_count_q} - {2'b00, stamp_q};
+    assign formed_wide  = {3'b000, landing_deadline} - (AGE_BITS + 1)'(1) - {1'b0, age};
+    assign formed_slack = (signed'(formed_wide) < FORMED_FLOOR) ? SLACK_MOST_LATE : formed_wide[SLACK_BITS-1:0];
+
+    // Registers ahead of each head
+    for (genvar q = 0; q < NUM_CONN; q++) begin : g_ahead
+
+      localparam logic [SLOT_BITS-1:0] FIRST = SLOT_BITS'(q * QUEUE_SIZE);
+      localparam logic [SLOT_BITS-1:0] LAST  = SLOT_BITS'(q * QUEUE_SIZE + QUEUE_SIZE - 1);
+
+      logic                  no_unread;
+      logic                  bypass_held;
+      logic                  bypass_granted;
+      logic                  bypass;
+      logic                  landing;
+      logic [SLACK_BITS-1:0] bypass_slack;
+      logic [SLOT_BITS-1:0]  read_ptr_one;
+      logic [SLOT_BITS-1:0]  read_ptr_two;
+      logic [1:0]            read_step;
+      logic [COUNT_BITS-1:0] unread_next;
+      logic [2:0]            wrapped_taken;
+      logic                  unread_write;
+
+      // An arriving flit goes straight into its position's register when no
+      // flit ahead of it is still unread
+      assign no_unread      = g_count_q[q] == COUNT_BITS'(taken_count_q[q]) + COUNT_BITS'(read_issue[q]);
+      assign bypass_held    = g_write[q] & no_unread & (g_count_q[q] < COUNT_BITS'(POSITIONS));
+      assign bypass_granted = g_write[q] & no_unread;
+      assign bypass         = g_grant[q] ? bypass_granted : bypass_held;
+      assign landing        = landing_q & landing_queue_q[q];
+      assign bypass_slack   = {1'b0, deadline[q]} - SLACK_BITS'(1);
+
+      assign read_ptr_one = (read_ptr_q[q] == LAST) ? FIRST : read_ptr_q[q] + 1'b1;
+      assign read_ptr_two = (read_ptr_one == LAST) ? FIRST : read_ptr_one + 1'b1;
+      assign read_step    = 2'(read_issue[q]) + 2'(bypass);
+
+      assign unread_write = g_write[q] & ~bypass;
+      assign unread_next  = g_count_q[q] - COUNT_BITS'(taken_count_q[q]) - COUNT_BITS'(read_issue[q])
+                         + COUNT_BITS'(unread_write);
+
+      for (genvar k = 0; k < 3; k++) begin : g_wrapped
+        assign wrapped_taken[k] = read_issue[q] & (wrapped_q[q][k] != '0);
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          taken_count_q[q]    <= '0;
+          read_ptr_q[q] <= FIRST;
+          wrapped_q[q]  <= '0;
+        end else begin
+          taken_count_q[q] <= taken_count_q[q] + TAKEN_BITS'(read_issue[q]) + TAKEN_BITS'(bypass)
+                      - TAKEN_BITS'(g_grant[q]);
+          case (read_step)
+            2'd1:    read_ptr_q[q] <= read_ptr_one;
+            2'd2:    read_ptr_q[q] <= read_ptr_two;
+            default: read_ptr_q[q] <= read_ptr_q[q];
+          endcase
+
+          // Unread flits that have seen at least one, two and three wraps
+          if (wrap) begin
+            wrapped_q[q][0] <= unread_next;
+            wrapped_q[q][1] <= wrapped_q[q][0] - COUNT_BITS'(wrapped_taken[0]);
+            wrapped_q[q][2] <= wrapped_q[q][1] - COUNT_BITS'(wrapped_taken[1]);
+          end else begin
+            for (int k = 0; k < 3; k++) begin
+              wrapped_q[q][k] <= wrapped_q[q][k] - COUNT_BITS'(wrapped_taken[k]);
+            end
+          end
+        end
+      end
+
+      // Both outcomes are prepared and the grant only selects
+      for (genvar k = 0; k < POSITIONS; k++) begin : g_position
+
+        logic [SLACK_BITS-1:0] own_step;
+        logic [SLACK_BITS-1:0] next_step;
+        logic [SLACK_BITS-1:0] slack_held;
+        logic [SLACK_BITS-1:0] slack_granted;
+        logic                  formed_held;
+        logic                  formed_granted;
+
+        assign own_step = (slack_q[q][k] == SLACK_MOST_LATE) ? slack_q[q][k] : slack_q[q][k] - SLACK_BITS'(1);
+
+        if (k < POSITIONS - 1) begin : g_behind
+          assign next_step = (slack_q[q][k+1] == SLACK_MOST_LATE) ? slack_q[q][k+1]
+                                                                  : slack_q[q][k+1] - SLACK_BITS'(1);
+          assign formed_granted = formed_q[q][k+1]
+                                | (landing & (landing_position_q == TAKEN_BITS'(k + 1)))
+                                | (bypass_granted & (g_count_q[q] == COUNT_BITS'(k + 1)));
+        end else begin : g_last
+          assign next_step      = own_step;
+          assign formed_granted = bypass_granted & (g_count_q[q] == COUNT_BITS'(k + 1));
+        end
+
+        always_comb begin
+          if (landing && landing_position_q == TAKEN_BITS'(k)) begin
+            slack_held = formed_slack;
+          end else if (bypass_held && g_count_q[q] == COUNT_BITS'(k)) begin
+            slack_held = bypass_slack;
+          end else begin
+            slack_held = own_step;
+          end
+          if (landing && landing_position_q == TAKEN_BITS'(k + 1)) begin
+            slack_granted = formed_slack;
+          end else if (bypass_granted && g_count_q[q] == COUNT_BITS'(k + 1)) begin
+            slack_granted = bypass_slack;
+          end else begin
+            slack_granted = next_step;
+          end
+        end
+
+        assign formed_held = formed_q[q][k]
+                           | (landing & (landing_position_q == TAKEN_BITS'(k)))
+                           | (bypass_held & (g_count_q[q] == COUNT_BITS'(k)));
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            slack_q[q][k]  <= '0;
+            formed_q[q][k] <= 1'b0;
+          end else begin
+            slack_q[q][k]  <= g_grant[q] ? slack_granted : slack_held;
+            formed_q[q][k] <= g_grant[q] ? formed_granted : formed_held;
+          end
+        end
+
+      end
+
+      assign slack_head[q]    = slack_q[q][0];
+      assign slack_second[q]  = slack_q[q][1];
+      assign head_formed[q]   = formed_q[q][0];
+      assign second_formed[q] = formed_q[q][1];
+
+    end
+
+    // Reads go only to slots that hold a flit, behind every taken register
+    a_read_unread : assert property (@(posedge clk) disable iff (!rst_n) !(|read_issue) || (read_position == TAKEN_BITS'(POSITIONS - 1)));
+
+  end else begin : g_no_stamp
+
+    assign slack_head    = '0;
+    assign slack_second  = '0;
+    assign head_formed   = '0;
+    assign second_formed = '0;
+
+  end
 
   // ---------------------------------------------------------------------------
   // Credit return

@@ -7,7 +7,8 @@ module rtr_regulator
 #(
   parameter int NUM_CONN   = 8,
   parameter int PORT_INDEX = 0,
-  parameter bit LOW_POWER  = 1'b0
+  parameter bit LOW_POWER  = 1'b0,
+  parameter bit ARRIVAL_STAMP = 1'b0
 ) (
   input  logic                                clk,
   // verilator lint_off SYNCASYNCNET
@@ -297,11 +298,16 @@ module rtr_regulator
     assign deadline_ahead   = {1'b0, deadline[q]} - SLACK_BITS'(1);
     assign slack_ahead_next = (slack_ahead == SLACK_MOST_LATE) ? slack_ahead : slack_ahead - SLACK_BITS'(1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        slack_ahead <= '0;
-      end else begin
-        slack_ahead <= (~g_nonempty[q] | debit) ? deadline_ahead : slack_ahead_next;
+    // With deadlines from arrival the queue manager holds every slack
+    if (ARRIVAL_STAMP) begin : g_slack_elsewhere
+      assign slack_ahead = '0;
+    end else begin : g_slack
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slack_ahead <= '0;
+        end else begin
+          slack_ahead <= (~g_nonempty[q] | debit) ? deadline_ahead : slack_ahead_next;
+        end
       end
     end
 
