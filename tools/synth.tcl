@@ -52,7 +52,14 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # Synthesis
 # ============================================================================
 
-synthesize -stages $out/stages
+# The revision with deadlines from arrival builds for speed, because the
+# balanced goal maps its 150 slack decrements of each input to ripple chains
+# 1.2 to 1.5 ns over the period. Every other database keeps the default goal.
+set goal_args {}
+if {[info exists env(SYNTH_GOAL)] && $env(SYNTH_GOAL) ne ""} {
+    set goal_args [list -goal $env(SYNTH_GOAL)]
+}
+synthesize {*}$goal_args -stages $out/stages
 
 write_netlist $out/1_synth.v
 file copy -force $env(SYNTH_SDC) $out/1_synth.sdc

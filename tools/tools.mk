@@ -26,20 +26,24 @@ SYNTH_SDC ?= constraints/func.sdc
 # Defines of a revision, NAME=VALUE words, given to synthesis and equivalence
 RTL_DEFINES ?=
 
+# Synthesis goal of a revision (speed), empty for the default
+SYNTH_GOAL ?=
+
 # Synthesis reruns when the content of its inputs changes, not their time
 SYNTH_STAMP := $(BUILD)/synth/inputs.sha
 
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; echo "NUM_CONN=$(NUM_CONN)"; \
-	   $(if $(RTL_DEFINES),echo "RTL_DEFINES=$(RTL_DEFINES)";) } > $@.new
+	   $(if $(RTL_DEFINES),echo "RTL_DEFINES=$(RTL_DEFINES)";) \
+	   $(if $(SYNTH_GOAL),echo "SYNTH_GOAL=$(SYNTH_GOAL)";) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(BUILD)/synth/1_synth.v: $(SYNTH_STAMP)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	SYNTH_DIR=$(@D) SYNTH_SDC=$(SYNTH_SDC) NUM_CONN=$(NUM_CONN) THREADS=$(THREADS) \
-	RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" PDK_ROOT=$(PDK_ROOT) \
+	RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" SYNTH_GOAL="$(SYNTH_GOAL)" PDK_ROOT=$(PDK_ROOT) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
 	cat $(@D)/synth_counts.txt
 
