@@ -489,6 +489,16 @@ module rtr_queue_manager
     logic [1:0]            landing_wraps_q;
     logic [15:0]           stamp_q;
 
+    // Saturating step down. Each borrow is its own reduction of the lower
+    // bits, because a subtractor here maps to a ripple chain of 16 gates.
+    function automatic logic [SLACK_BITS-1:0] slack_step(input logic [SLACK_BITS-1:0] value);
+      logic [SLACK_BITS-1:0] borrow;
+      for (int i = 0; i < SLACK_BITS; i++) begin
+        borrow[i] = ~|(value & SLACK_BITS'((32'd1 << i) - 32'd1));
+      end
+      return (value == SLACK_MOST_LATE) ? value : value ^ borrow;
+    endfunction
+
     function automatic logic [1:0] wraps_step(input logic [1:0] wraps, input logic step);
       return (step && wraps != 2'd3) ? wraps + 2'd1 : wraps;
     endfunction
@@ -614,11 +624,10 @@ module rtr_queue_manager
         logic                  formed_held;
         logic                  formed_granted;
 
-        assign own_step = (slack_q[q][k] == SLACK_MOST_LATE) ? slack_q[q][k] : slack_q[q][k] - SLACK_BITS'(1);
+        assign own_step = slack_step(slack_q[q][k]);
 
         if (k < POSITIONS - 1) begin : g_behind
-          assign next_step = (slack_q[q][k+1] == SLACK_MOST_LATE) ? slack_q[q][k+1]
-                                                                  : slack_q[q][k+1] - SLACK_BITS'(1);
+          assign next_step = slack_step(slack_q[q][k+1]);
           assign formed_granted = formed_q[q][k+1]
                                 | (landing & (landing_position_q == TAKEN_BITS'(k + 1)))
                                 | (bypass_granted & (g_count_q[q] == COUNT_BITS'(k + 1)));
