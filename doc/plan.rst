@@ -1280,7 +1280,9 @@ read never meet on one register.
 
 A grant implies an offer, and so a read whenever one is allowed. The taken
 count is therefore always at least the smaller of the queue's count and 4,
-and positions 0 to 3 are never unread. One grant a cycle is
+positions 0 to 3 are never unread, and every read is made at position 4
+with exactly four registers taken. The head's register is formed whenever
+the queue holds a flit, so the read-ahead never holds a head back. One grant a cycle is
 sustained: a flit read in cycle *c* at position 4 is formed at the end of
 *c* + 2, when it has reached position 1 after three grants, which is where
 the next offer if granted needs it in cycle *c* + 3. With four registers a
@@ -1298,12 +1300,15 @@ happens at an age of *D* + 65,537 cycles, at most 131,072. Each queue
 therefore counts its unread flits that have seen at least one, two and
 three counter wraps since their write cycle. A wrap is the clock edge at
 which the counter steps from 65,535 to 0, and a wrap at the edge that ends
-a flit's write cycle counts for that flit. At each wrap the three counts
-become the queue's unread count after the edge, the old first count and
-the old second count, and a read takes the queue's oldest unread flit from
-every non-zero count. The read's wrap count, 0 to 3, is the number of
-non-zero counts, and grows by one at each wrap while the read is in flight,
-up to 3. The flit's age in its formation cycle is
+a flit's write cycle counts for that flit. A read takes the queue's oldest
+unread flit from every non-zero count, and at a wrap the three counts then
+become the queue's unread count after the edge, the first count and the
+second count, each taken after this cycle's read. The read's wrap count, 0
+to 3, is the number of non-zero counts in its read cycle, and grows by one,
+up to 3, at a wrap at the edge that ends its read cycle and at one at the
+edge that ends the next cycle. A wrap at the edge that ends its formation
+cycle is not counted, because the age is formed from the counter's value in
+that cycle. The flit's age in its formation cycle is
 
     age = 65536 x wraps + counter - stamp
 
