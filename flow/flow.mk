@@ -39,7 +39,7 @@ $(STAMPS)/pins.sha:      STAMP_INPUTS = $(SETTINGS) flow/pins.tcl flow/pins_from
 $(STAMPS)/scan.sha:      STAMP_INPUTS = $(SETTINGS) flow/scan.tcl
 $(STAMPS)/pdn.sha:       STAMP_INPUTS = $(SETTINGS) flow/pdn.tcl
 $(STAMPS)/place.sha:     STAMP_INPUTS = $(SETTINGS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
-                         flow/tie_trees.tcl flow/classes.tcl $(SDC_FUNC)
+                         flow/tie_trees.tcl flow/reset_tree.tcl flow/classes.tcl $(SDC_FUNC)
 $(STAMPS)/cts.sha:       STAMP_INPUTS = $(SETTINGS) flow/cts.tcl flow/classes.tcl $(SDC_FUNC)
 $(STAMPS)/route.sha:     STAMP_INPUTS = $(SETTINGS) flow/route.tcl $(SDC_FUNC)
 $(STAMPS)/final.sha:     STAMP_INPUTS = $(SETTINGS) flow/final.tcl $(SDC_FUNC)

@@ -20,6 +20,7 @@ proc um {value} {
 foreach port $port_names {
   set wide($port)   {}
   set narrow($port) {}
+  set stamp($port)  {}
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -32,13 +33,20 @@ foreach inst [$block getInsts] {
   set port [lindex $port_names $index]
   if {[string match *256x32* $master]} {
     lappend wide($port) $inst
+  } elseif {[string match *u_sram_stamp* [$inst getName]]} {
+    lappend stamp($port) $inst
   } else {
     lappend narrow($port) $inst
   }
 }
+set stamps [llength $stamp(cpu)]
+if {$stamps > 1} {
+  error "port cpu has $stamps stamp memories, expected one"
+}
 foreach port $port_names {
-  if {[llength $wide($port)] != 2 || [llength $narrow($port)] != 1} {
-    error "port $port has [llength $wide($port)] + [llength $narrow($port)] SRAMs, expected 2 + 1"
+  if {[llength $wide($port)] != 2 || [llength $narrow($port)] != 1 || [llength $stamp($port)] != $stamps} {
+    error "port $port has [llength $wide($port)] + [llength $narrow($port)] + [llength $stamp($port)] SRAMs,\
+      expected 2 + 1, and a stamp memory in every port or in none"
   }
   set wide($port) [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $wide($port)]
 }
@@ -177,6 +185,108 @@ foreach inst [concat [lreverse $wide(bridge)] $narrow(bridge)] {
 }
 
 # ----------------------------------------------------------------------------
+# Stamp memories: upright in the band, pins toward its middle
+# ----------------------------------------------------------------------------
+
+if {$stamps} {
+  if {![info exists stamp_placement] || $stamp_placement ni {centre edge}} {
+    error "the stamp memories need stamp_placement set to centre or edge"
+  }
+
+  # Channel in front of the rows
+  # The row's pins over a stamp memory's width and both halos turn aside on
+  # the channel layer, at the share of its tracks that global routing keeps.
+  set row_pins 0
+  foreach mterm [$master_wide getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      incr row_pins
+    }
+  }
+  set channel_share 1.0
+  foreach {layer adjustment} $route_adjustments {
+    if {$layer eq $stamp_channel_layer} {
+      set channel_share [expr {1.0 - $adjustment}]
+    }
+  }
+  set stamp_width   $depth
+  set stamp_height  $narrow_length
+  set turned_pins   [expr {$row_pins / $wide_length * ($stamp_width + 2 * $macro_halo)}]
+  set stamp_channel [expr {ceil($turned_pins * $track_pitch_y / $channel_share / $row_height) * $row_height}]
+  if {$band - 2 * $stamp_channel < $stamp_height + 2 * $macro_halo} {
+    error "the band is $band um tall, too short for a stamp memory between two channels of $stamp_channel um"
+  }
+
+  # Heights, from the pin edges of the rows as placed
+  set north_edge [expr {[um [[[lindex $wide(cpu) 0] getBBox] yMin]] - $core_y0}]
+  set south_edge [expr {[um [[[lindex $wide(flash) 0] getBBox] yMax]] - $core_y0}]
+  set y_centre [expr {($core_height - $stamp_height) / 2}]
+  set y_below_north [expr {floor(($north_edge - $stamp_channel - $stamp_height) / $row_height) * $row_height}]
+  set y_above_south [expr {ceil(($south_edge + $stamp_channel) / $row_height - 1e-6) * $row_height}]
+
+  # The bridge's stands one gap west of its column, where the column's loop
+  # left x. Each row input's starts at the middle of its own row and moves
+  # toward the middle of the band until it keeps the regulators' room from
+  # every stamp memory placed before it, so that no two share an x range.
+  set middle [expr {$core_width / 2}]
+  set rows [dict create \
+    cpu    [list north 0.0 $north_channel_x0] \
+    dma    [list north $north_channel_x1 $core_width] \
+    sdram  [list south $south_channel_x1 [expr {$core_width - $bridge_zone}]] \
+    flash  [list south 0.0 $south_channel_x0]]
+  set stamp_x(bridge) [expr {$x - $stamp_width}]
+  set stamp_side(bridge) south
+  set stamp_pitch [expr {$stamp_width + 2 * $macro_halo + $stamp_regulator_room}]
+  foreach port $port_names {
+    if {$port eq "bridge"} {
+      continue
+    }
+    lassign [dict get $rows $port] side row_x0 row_x1
+    set x0 [expr {($row_x0 + $row_x1 - $stamp_width) / 2}]
+    set step [expr {$x0 < $middle ? $stamp_pitch : -$stamp_pitch}]
+    set clear 0
+    while {!$clear} {
+      set clear 1
+      foreach other [array names stamp_x] {
+        if {abs($x0 - $stamp_x($other)) < $stamp_pitch - 0.01} {
+          set x0 [expr {$stamp_x($other) + $step}]
+          set clear 0
+        }
+      }
+    }
+    if {$x0 < $row_x0 || $x0 + $stamp_width > $row_x1} {
+      error "the stamp memory of $port would leave the front of its row ($x0 um)"
+    }
+    set stamp_x($port) $x0
+    set stamp_side($port) $side
+  }
+
+  # Pin channel mouths stay clear
+  set mouths [list \
+    [expr {$north_channel_x0 - $mouth_margin}] [expr {$north_channel_x1 + $mouth_margin}] \
+    [expr {$south_channel_x0 - $mouth_margin}] [expr {$south_channel_x1 + $mouth_margin}]]
+  foreach port $port_names {
+    foreach {mouth_x0 mouth_x1} $mouths {
+      if {$stamp_x($port) + $stamp_width > $mouth_x0 && $stamp_x($port) < $mouth_x1} {
+        error "the stamp memory of $port stands in a pin channel mouth ($mouth_x0 to $mouth_x1 um)"
+      }
+    }
+  }
+
+  foreach port $port_names {
+    set orient [expr {$stamp_x($port) < $middle ? "R90" : "R270"}]
+    if {$stamp_placement eq "centre"} {
+      set y0 $y_centre
+    } elseif {$stamp_side($port) eq "north"} {
+      set y0 $y_below_north
+    } else {
+      set y0 $y_above_south
+    }
+    place_sram $stamp($port) $stamp_x($port) $y0 $orient
+    set stamp_y($port) $y0
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Legality: inside the core, on the manufacturing grid, no overlap
 # ----------------------------------------------------------------------------
 
@@ -239,6 +349,26 @@ foreach {x0 y0 x1 y1} [list \
   $blockage setMaxDensity $mouth_density
 }
 
+# The channel between a row and a stamp memory against it carries the turned
+# pin wires, so cells there are held to half density too.
+if {$stamps && $stamp_placement eq "edge"} {
+  foreach port $port_names {
+    if {$stamp_side($port) eq "north"} {
+      set y0 [expr {$stamp_y($port) + $stamp_height}]
+      set y1 $north_edge
+    } else {
+      set y0 $south_edge
+      set y1 $stamp_y($port)
+    }
+    set x0 [expr {$stamp_x($port) - $macro_halo}]
+    set x1 [expr {$stamp_x($port) + $stamp_width + $macro_halo}]
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round(($core_x0 + $x0) * $dbu)}] [expr {round(($core_y0 + $y0) * $dbu)}] \
+      [expr {round(($core_x0 + $x1) * $dbu)}] [expr {round(($core_y0 + $y1) * $dbu)}]]
+    $blockage setMaxDensity 50.0
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
@@ -250,6 +380,11 @@ puts $report [format "%-26s %10.2f um" "free edge, as placed" $free_edge]
 puts $report [format "%-26s %10.2f um" "north channel" [expr {$north_channel_x1 - $north_channel_x0}]]
 puts $report [format "%-26s %10.2f um" "south channel" [expr {$south_channel_x1 - $south_channel_x0}]]
 puts $report [format "%-26s %10.2f um" "bridge pin zone" $bridge_zone]
+if {$stamps} {
+  puts $report [format "%-26s %s" "stamp placement" $stamp_placement]
+  puts $report [format "%-26s %10.2f um" "stamp channel" $stamp_channel]
+  puts $report [format "%-26s %10.1f" "row pins turned" $turned_pins]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

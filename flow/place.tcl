@@ -44,6 +44,11 @@ source $flow_dir/spares.tcl
 # Scan chains
 source $flow_dir/scan_stitch.tcl
 
+# Router reset tree
+if {[info exists reset_trunk_pitch]} {
+  source $flow_dir/reset_tree.tcl
+}
+
 # Ports and ties
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

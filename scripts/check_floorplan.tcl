@@ -72,7 +72,10 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-verdict macros [expr {[llength $macros] == 15}] "[llength $macros] SRAMs (15 expected)"
+set stamp_memories [info exists stamp_placement]
+set macros_expected [expr {$stamp_memories ? 20 : 15}]
+verdict macros [expr {[llength $macros] == $macros_expected}] \
+  "[llength $macros] SRAMs ($macros_expected expected)"
 
 # Halos: no cell within the halo of a macro, less one site of tolerance
 set intruders 0
@@ -126,6 +129,88 @@ foreach macro $macros {
 }
 verdict orientation [expr {[llength $facing_out] == 0}] \
   "[llength $facing_out] macros with pins facing away from the band [join $facing_out {, }]"
+
+# ----------------------------------------------------------------------------
+# Stamp memories and the channels in front of the rows
+# ----------------------------------------------------------------------------
+
+# Every input has one stamp memory, and each stands upright in the band.
+if {$stamp_memories} {
+  set stamps_found {}
+  set lying {}
+  foreach macro $macros {
+    if {[regexp {^g_port\\?\[(\d)\\?\]\.u_queue\..*u_sram_stamp} [$macro getName] -> index]} {
+      lappend stamps_found $index
+      if {[$macro getOrient] ni {R90 R270}} {
+        lappend lying "[$macro getName] [$macro getOrient]"
+      }
+    }
+  }
+  verdict "stamp memories" [expr {[lsort $stamps_found] eq {0 1 2 3 4} && [llength $lying] == 0}] \
+    "[llength $stamps_found] of 5 inputs with one ([join [lsort $stamps_found] {, }]), [llength $lying] not upright [join $lying {, }]"
+
+  # The row's signal pins over a stamp memory's width and halos turn aside on
+  # the channel layer, so the channel holds that many tracks at the share
+  # that global routing keeps.
+  set row_master ""
+  foreach macro $macros {
+    if {[string match *256x32* [[$macro getMaster] getName]]} {
+      set row_master [$macro getMaster]
+    }
+  }
+  set row_pins 0
+  foreach mterm [$row_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      incr row_pins
+    }
+  }
+  set share 1.0
+  foreach {layer adjustment} $route_adjustments {
+    if {$layer eq $stamp_channel_layer} {
+      set share [expr {1.0 - $adjustment}]
+    }
+  }
+  set span [expr {[um [$row_master getHeight]] + 2 * $macro_halo}]
+  set channel_needed [expr {$row_pins / [um [$row_master getWidth]] * $span * $track_pitch_y / $share}]
+
+  # Clearance in front of every lying macro's pin edge, over its length
+  set clearance 1e9
+  set closest ""
+  foreach macro $macros {
+    if {[$macro getOrient] ni {R0 MX R180 MY}} {
+      continue
+    }
+    set box [$macro getBBox]
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set sum_y [expr {$sum_y + ([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0}]
+        incr count
+      }
+    }
+    set pins_below [expr {$sum_y / $count < ([$box yMin] + [$box yMax]) / 2.0}]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other eq $macro || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
+        continue
+      }
+      if {$pins_below && [$other_box yMax] <= [$box yMin]} {
+        set gap [um [expr {[$box yMin] - [$other_box yMax]}]]
+      } elseif {!$pins_below && [$other_box yMin] >= [$box yMax]} {
+        set gap [um [expr {[$other_box yMin] - [$box yMax]}]]
+      } else {
+        continue
+      }
+      if {$gap < $clearance} {
+        set clearance $gap
+        set closest "[$other getName] in front of [$macro getName]"
+      }
+    }
+  }
+  verdict "pin channels" [expr {$clearance >= $channel_needed}] \
+    [format "%.1f um in front of the rows (at least %.1f) %s" $clearance $channel_needed $closest]
+}
 
 # Free long edge, counting gaps wider than two halos
 foreach edge {north south} {

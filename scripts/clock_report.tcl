@@ -138,8 +138,44 @@ foreach group [lsort -unique $groups] {
   }
   puts $report [format "%-30s %9s %9s" $group {*}$figures]
 }
+
+# ----------------------------------------------------------------------------
+# Router reset by mode
+# ----------------------------------------------------------------------------
+
+# Worst path from the reset source to the asynchronous pins of the registers,
+# with its arrival and the buffers on it
+proc reset_row {report mode check from delay} {
+  set worst ""
+  foreach path [find_timing_paths -from $from -to [all_registers -async_pins] -path_delay $delay \
+                  -group_path_count 1 -sort_by_slack] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    puts $report [format "%-8s %-12s %9s %9s %8s" $mode $check .. .. ..]
+    return
+  }
+  set buffers {}
+  foreach point [get_property $worst points] {
+    set cell [get_property [get_property $point pin] instance]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      lappend buffers [get_full_name $cell]
+    }
+  }
+  puts $report [format "%-8s %-12s %9.3f %9.3f %8d" $mode $check [get_property $worst slack] \
+    [get_property $worst arrival] [llength [lsort -unique $buffers]]]
+}
+
+# In func the synchronised reset is released by the synchroniser's second
+# stage and timed against the clock; in shift rst_n itself runs through the
+# bypass under its bound, and its assertion has no hold check.
+puts $report [format "\n%-8s %-12s %9s %9s %8s" mode "reset check" "slack ns" "arrival" buffers]
+reset_row $report func recovery  [get_cells u_rst_sync.stage2_q*] max
+reset_row $report func removal   [get_cells u_rst_sync.stage2_q*] min
+reset_row $report func "rst_n bound" [get_ports rst_n] max
 close $report
-puts [exec cat $output]
 
 report_checks -path_delay min -to $sram_pins -group_path_count 5 -format full_clock_expanded \
   -digits 3 > [file rootname $output]_sram_hold.rpt
@@ -147,3 +183,16 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 \
   > [file rootname $output]_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 \
   > [file rootname $output]_hold.rpt
+
+# Shift mode last, because its constraints take the place of func's. Its
+# file is func's with shift for func in the name (shift_f150.sdc beside
+# func_f150.sdc).
+set sdc_shift [flow_env SDC_SHIFT [file join [file dirname $sdc_func] \
+  [string map {func shift} [file tail $sdc_func]]]]
+read_sdc -mode shift $sdc_shift
+set report [open $output a]
+reset_row $report shift "rst_n bound" [get_ports rst_n] max
+close $report
+report_checks -from [get_ports rst_n] -to [all_registers -async_pins] -path_delay max \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > [file rootname $output]_reset_shift.rpt
+puts [exec cat $output]
