@@ -128,7 +128,7 @@ proc free_point {x y} {
 proc add_buffer {master_name name x y} {
   lassign [free_point $x $y] x y
   set buffer [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
-  set net    [odb::dbNet_create $::block $name]
+  set net    [odb::dbNet_create $::block ${name}_net]
   [$buffer findITerm X] connect $net
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
