@@ -63,6 +63,7 @@ ci: ci-level
 	$(MAKE) c8-ci-level
 	$(MAKE) f150-ci-level
 	$(MAKE) lp-ci-level
+	$(MAKE) ts-ci-level
 
 ci-level: signoff-bench place check-floorplan equiv-place signoff-early
 
@@ -144,6 +145,7 @@ signoff: gds final-picture check-floorplan equiv-place
 	$(MAKE) signoff-c8
 	$(MAKE) f150-signoff
 	$(MAKE) lp-signoff
+	$(MAKE) ts-signoff
 
 # ============================================================================
 # Eight-connection derivative
@@ -261,6 +263,59 @@ lp-eco-benches:
 	$(MAKE) BUILD=$(LP_BUILD) TB_DEFINES="RTR_NUM_CONN=6 $(LP_DEFINES)" eco1-bench eco2-bench
 
 runs/layout_lp.png: $(LP_BUILD)/flow/final.png
+	convert $< -resize 900x -colors 64 PNG8:$@
+
+# ============================================================================
+# Revision with deadlines from arrival
+# ============================================================================
+
+# The power recovery revision's RTL with arrival stamps at NUM_CONN = 6, at
+# the base's clocks and budgets, in an outline, pins and grid of its own. Any
+# target of the base runs on it as ts-TARGET. Synthesis aims at speed, because
+# the default goal leaves the slack decrements as ripple chains.
+TS_BUILD   := build/noc_router_ts
+TS_DEFINES := RTR_LOW_POWER=1 RTR_ARRIVAL_STAMP=1
+TS_MAKE    := $(MAKE) BUILD=$(TS_BUILD) NUM_CONN=6 FLOW_VARIANT=noc_router_ts \
+              SIGNOFF_CONFIG=signoff/noc_router_ts.toml SIGNOFF_OUT=build/signoff/noc_router_ts \
+              RTL_DEFINES="$(TS_DEFINES)" TB_DEFINES="RTR_NUM_CONN=6 $(TS_DEFINES)" SYNTH_GOAL=speed
+
+# Patched testbench copy and its runs
+-include rev/ts_bench.mk
+
+ts-%: FORCE
+	$(TS_MAKE) $*
+
+# Sign-off's bench reads the patched testbench copy, so every sign-off run of
+# the revision makes the copy first
+.PHONY: ts-signoff ts-signoff-bench ts-signoff-early ts-ci-level checks-ts handoff-ts
+ts-signoff:
+	$(TS_MAKE) ts-tb-sources
+	$(TS_MAKE) gds final-picture check-floorplan equiv equiv-place equiv-final
+	$(TS_MAKE) checks
+	$(TS_MAKE) signoff/noc_router_ts.power.toml
+	signoff run signoff/noc_router_ts.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+
+ts-signoff-bench ts-signoff-early:
+	$(TS_MAKE) ts-tb-sources
+	$(TS_MAKE) $(patsubst ts-%,%,$@)
+
+# Sign-off's bench check runs the patched copy's twelve runs
+ts-ci-level:
+	$(TS_MAKE) ts-tb-sources
+	$(TS_MAKE) ci-level
+
+checks-ts:
+	$(TS_MAKE) checks
+
+handoff: handoff-ts
+handoff-ts:
+	$(TS_MAKE) $(TS_BUILD)/handoff/noc_router/sha256sums.txt
+
+# Feed points of the revision's grid, generated from its routed database
+signoff/noc_router_ts.power.toml: $(TS_BUILD)/flow/6_final.odb scripts/power_sources.tcl
+	DATABASE=$< OUTPUT=$@ $(PNR) -exit -no_init -threads $(THREADS) scripts/power_sources.tcl
+
+runs/layout_ts.png: $(TS_BUILD)/flow/final.png
 	convert $< -resize 900x -colors 64 PNG8:$@
 
 # Table of the last whole sign-off of each database, generated for runs/
