@@ -13,7 +13,7 @@ foreach lef $cell_lefs {
 }
 read_def $def
 
-# The whole die at a fixed width
+# The whole die, 1200 pixels wide unless PICTURE_WIDTH gives another width
 # Without -area the image is drawn at full resolution and is not written.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -28,5 +28,5 @@ if {[flow_env PICTURE_LAYERS 0]} {
   gui::set_display_controls "Layers/*" visible false
 }
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -area $area -width 1200 $image
+save_image -area $area -width [flow_env PICTURE_WIDTH 1200] $image
 exit
