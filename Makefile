@@ -48,22 +48,27 @@ eco1-trial: $(BUILD)/synth/1_synth.v
 SIGNOFF_CONFIG := signoff/noc_router.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
+# Sign-off's own workers in the continuous-integration checks, apart from the
+# layout's threads, which stay fixed so that layouts repeat exactly
+SIGNOFF_JOBS   ?= $(THREADS)
+
 # Testbench and its sign-off checks on the RTL
 .PHONY: signoff-bench
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff_bench -j $(SIGNOFF_JOBS)
 
 # Constraints and taps of the placed design
 .PHONY: signoff-early
 signoff-early: $(BUILD)/flow/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff_early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
-.PHONY: ci ci-level
-ci: ci-level
-	$(MAKE) c8-ci-level
-	$(MAKE) f150-ci-level
-	$(MAKE) lp-ci-level
-	$(MAKE) ts-ci-level
+# The five levels build in folders of their own, so make -j runs them side
+# by side
+.PHONY: ci ci-level ci-base
+ci: ci-base c8-ci-level f150-ci-level lp-ci-level ts-ci-level
+
+ci-base:
+	$(MAKE) ci-level
 
 ci-level: signoff-bench place check-floorplan equiv-place signoff-early
 
@@ -279,8 +284,9 @@ TS_MAKE    := $(MAKE) BUILD=$(TS_BUILD) NUM_CONN=6 FLOW_VARIANT=noc_router_ts \
               SIGNOFF_CONFIG=signoff/noc_router_ts.toml SIGNOFF_OUT=build/signoff/noc_router_ts \
               RTL_DEFINES="$(TS_DEFINES)" TB_DEFINES="RTR_NUM_CONN=6 $(TS_DEFINES)" SYNTH_GOAL=speed
 
-# Patched testbench copy and its runs
+# Patched testbench copy and its runs, and the two stamp placements
 -include rev/ts_bench.mk
+-include rev/ts_compare.mk
 
 ts-%: FORCE
 	$(TS_MAKE) $*
