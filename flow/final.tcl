@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 open_stage 5_route $repair_corners
 connect_supplies
 
+# Nets that the layout settings list are routed again, where sign-off's
+# layout check found a rule broken that the router's own check had passed
+if {[info exists reroute_nets]} {
+  source $flow_dir/reroute.tcl
+}
+
 # No supply shape may lie on TopMetal2, which the top level owns. Signal
 # routing stops at Metal5.
 set block [ord::get_db_block]

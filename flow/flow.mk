@@ -42,7 +42,7 @@ $(STAMPS)/place.sha:     STAMP_INPUTS = $(SETTINGS) flow/place.tcl flow/spares.t
                          flow/tie_trees.tcl flow/reset_tree.tcl flow/classes.tcl $(SDC_FUNC)
 $(STAMPS)/cts.sha:       STAMP_INPUTS = $(SETTINGS) flow/cts.tcl flow/classes.tcl $(SDC_FUNC)
 $(STAMPS)/route.sha:     STAMP_INPUTS = $(SETTINGS) flow/route.tcl $(SDC_FUNC)
-$(STAMPS)/final.sha:     STAMP_INPUTS = $(SETTINGS) flow/final.tcl $(SDC_FUNC)
+$(STAMPS)/final.sha:     STAMP_INPUTS = $(SETTINGS) flow/final.tcl flow/reroute.tcl $(SDC_FUNC)
 $(STAMPS)/gds.sha:       STAMP_INPUTS = flow/gds.py
 
 # ----------------------------------------------------------------------------

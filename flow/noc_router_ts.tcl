@@ -18,6 +18,13 @@ foreach corner {slow typ fast} {
 set via_resistance lef
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Rows and sites derived from the revision's synthesis at its RTL freeze
+set frozen_outline        {344 9608}
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -80,3 +87,12 @@ set clock_port_fanout     8
 # Sign-off extracts about 12% more capacitance than the stages estimate at
 # the slow corner. Setup repair aims 0.10 ns past zero to absorb that.
 set setup_margin          0.10
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Sign-off's layout check found two Metal1 spacing faults on this net, at a
+# patch that the router had left beside a via and that its own check passed.
+# Routed again on the routed database, the net passes both checks.
+set reroute_nets          {_005576_}
