@@ -55,7 +55,8 @@ run or run record that covers it. Bench runs are named by their plusargs
 
 A second review worked five further cases through the plan. S1 is answered by
 rules for the senders on each link (section 3), and S2, a limit of the slot
-budget, stays open.
+budget, stays open for every database but the revision with deadlines from
+arrival (section 10).
 
 .. table:: Findings of the second review
 
@@ -70,9 +71,11 @@ budget, stays open.
                                                                                                           a sender that breaks the rule
                                                                                                           stalls only its own input, the
                                                                                                           other four keep 0.51 at rate 0.5)
-   S2    Slack counts from becoming head, so a      medium    Open. Storing each flit's arrival needs     bench ``review`` (the last flit of
-         burst of flits in one queue leaves far               bits that the 80-bit word lacks (two        the eight-flit burst leaves 11
-         later than arrival plus deadline.                    spare bits).                                cycles past its deadline)
+   S2    Slack counts from becoming head, so a      medium    Closed by the revision with deadlines       bench ``review`` (the last flit of
+         burst of flits in one queue leaves far               from arrival, which keeps each flit's       the eight-flit burst leaves 11
+         later than arrival plus deadline.                    stamp in a fourth macro (section 10).       cycles past its deadline; on the
+                                                              Open for every other database, whose        revision it leaves within it)
+                                                              80-bit word has two spare bits.
    S3    A receiver that returns one credit every   medium    A second registered bit per output (more    bench ``review`` (slow receiver,
          three cycles takes offer slots from                  than one credit). An input treats an        other connection keeps rate 0.6)
          other connections of the same input.                 output with one credit as busy while an
@@ -361,3 +364,64 @@ named under "covered by" are those of the specification.
          saved read is worth about 36 pJ in the
          figure, not 26 pJ.
    ====  =========================================  ========  ==========================================  ==================================
+
+10 Review of the revision with deadlines from arrival
+=====================================================
+
+The plan of the revision with deadlines from arrival was reviewed against
+the requirements, the plan and the specification's queue, regulator and
+allocator sections, with the outline and macro rows recomputed. The five
+findings below were fixed in the plan and the specification (section 14)
+before the RTL was written. Bench cases are named by the run of the
+revision's testbench copy that holds them, and model variants by
+``make model-traces``.
+
+.. table:: Findings on the revision with deadlines from arrival
+
+   ====  =========================================  ========  ==========================================  ==================================
+   row   failing case                               severity  fix or reason for none                      covered by
+   ====  =========================================  ========  ==========================================  ==================================
+   H1    A queue at rate 1.0 holds 10 flits and     high      Each queue keeps five slack registers,      bench ``r_tests`` (a queue at rate
+         registers hold F1 to F3. F1 is granted               the head and four behind it, and a read     1.0 drained from depths 5, 6, 10
+         in cycle 0 and F4's stamp read issued,               is made only into a free register, so a     and 24, every departure on
+         formed at the end of cycle 2, but the                flit read at position 4 is formed when      consecutive cycles; with four
+         next offer if granted needs it in cycle              it has reached position 1 (section 14.3).   registers it fails with 7 gaps in
+         2. The queue is granted 0.75 flits a                                                             24 grants); model variant
+         cycle.                                                                                           ``four_registers``
+   H2    A queue holds F1 to F4, F1 to F3 in        medium    Every register belongs to its flit's        bench ``r_tests`` (counts 0 to 6
+         registers. F1 is granted in cycle *c*                position. A read in flight keeps its        with a write and a grant in one
+         and F4's read issued. In *c* + 1 the                 register, which grants move down with       cycle, bypass at every position,
+         count is 3, so the arriving F5 takes                 its flit, a bypass goes to the arriving     a bypass beside a read in flight)
+         the first free register, the one                     flit's own position, and a read goes        and ``model`` (a queue offered and
+         waiting for F4.                                      only to the slot behind every taken         losing with its read in flight);
+                                                              register (sections 14.2 and 14.3).          model variants
+                                                                                                          ``bypass_first_free`` and
+                                                                                                          ``read_not_taken``
+   H3    A receiver returns no credit for 70,000    medium    Each queue counts its unread flits that     bench ``model`` (the bridge output
+         cycles. F4's true age is 69,997 but its              have seen at least one, two and three       blocked 131,372 cycles with DMA
+         16-bit age is 4,461, so flits written                stamp counter wraps, and a read carries     and CPU flits written throughout,
+         near cycle 60,000 on another input are               its count through the wraps it meets in     reads at and across both wraps,
+         granted ahead of it.                                 flight, so every age up to saturation is    grant order against the model);
+                                                              exact (section 14.4).                       model variants
+                                                                                                          ``wrap_take_lost``,
+                                                                                                          ``wrap_read_edge`` and
+                                                                                                          ``wrap_in_flight``
+   H4    A 256x16 macro flat against a row's pin    medium    The flat option is dropped. The stamp       floorplan check (items ``stamp
+         edge leaves 47 Metal1 and 47 Metal3                  memories stand upright in the band, and     memories``, ``pin channels``,
+         tracks for about 215 pins.                           each row keeps a pin channel of 71.8 um     seen failing on a flat stamp memory
+                                                              (section 14.8).                             and on one 20 um from its row);
+                                                                                                          the two upright placements
+                                                                                                          compared at global route
+   H5    Deadline 4,000, F1 to F4 written into an   low       One rule: the deadline in force when the    bench ``r_tests`` (nine flits
+         empty queue in cycles 100 to 103, and                slack is formed, with a bypassed flit       queued, five formed and four
+         the deadline set to 50 in cycle 200.                 formed in its write cycle, so a flit        unread, the deadline written from
+         The two rules in the plan give F4 3,801              that finds its queue empty behaves as       200 to 0 while they wait, and a
+         and -149.                                            in the base (sections 14.1 and 14.2).       read-ahead slack checked to the
+                                                                                                          cycle)
+   ====  =========================================  ========  ==========================================  ==================================
+
+Row S2 of section 2 is closed by this revision: the eight-flit burst of the
+``review`` run now leaves within its deadline where the rates allow (bench
+``review`` on the revision). It stays open for the base, its late changes,
+the derivative, the grade and the power recovery revision, which keep the
+slack from becoming head.

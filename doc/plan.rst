@@ -1345,3 +1345,62 @@ stamp memory behind the ``rtr_sram_2p`` wrapper, with its test and mask
 pins tied as the others'. Port A writes the stamp at the flit's slot in its
 write cycle, and port B makes the read-ahead. Only the 192 guaranteed slots
 are used. The block has 20 macros, 1,537,872 um2 of them.
+
+14.8 Floorplan
+--------------
+
+The outline follows the base's rule (section 7) on the revision's own
+synthesis: 1,220,828 um2 of cells and 1,537,872 um2 of SRAM at a starting
+utilisation of 46.00%. The RTL was frozen at commit b877a98, and the
+outline is frozen as 344 rows of 9,608 sites in the revision's layout
+settings. The die takes 6.13 mm2 of the 5.0 to 6.2 mm2 allowed. Its cells
+exceed the plan's estimate of 1.0 to 1.15 mm2, because synthesis builds for
+speed (about 4% more area than the default goal, which left the slack
+decrements as ripple chains 1.2 to 1.5 ns over the period) and the five
+slack registers of every queue count down in every cycle.
+
+.. table:: Outline of the revision at RTL freeze
+
+   ========  ======================  ================
+   outline   width x height um       area um2
+   ========  ======================  ================
+   die       4,634.88 x 1,323.00     6,131,946
+   core      4,611.84 x 1,300.32     5,996,868
+   ========  ======================  ================
+
+The rows along the long edges, the bridge column, the pin edges, the grid
+and the layers are the base's, scaled to the longer core. Each input's two
+256x32 macros and its data 256x16 macro keep their places in the rows,
+which leaves 920 um of the north edge and 614 um of the south edge for the
+pin channels. The stamp memories cannot join the rows, so each stands
+upright in the band near the middle of its own input's row, pins toward the
+band's middle (west inputs rotated by 90 degrees, east inputs by 270), and
+the bridge's stands 60 um west of the bridge column. Where two would share
+an x range, the later one moves toward the middle of the band, so that at
+least 180 um is left between their halos for the regulators of one of
+them. No stamp memory lies against a row (review row H4). The rows' pin
+edges keep a channel of 71.8 um in front of them, sized for the 93 row pins
+over a stamp memory's width and halos on the share of Metal3 that global
+routing leaves, and the stamp memories stay out of the pin channels'
+mouths.
+
+Two upright placements were compared at global route: stamp memories on
+the band's centre line, and stamp memories against their own row's
+channel. Both started with one overflowing edge. The centre line was kept,
+because the placement against the channels still overflowed five edges
+after repair, in front of the SDRAM input's data macro beside the south
+channel's mouth, while the centre line routed clean. Their figures are in
+the revision's run record.
+
+.. figure:: ../runs/ts_placement_centre.png
+
+   Placement of the revision, stamp memories on the centre line
+
+The router reset is distributed as a planned tree, because repair had
+chained 30 buffers on it in the power recovery revision, which took 6.18 ns
+of its 7.5 ns bound in shift mode. After global placement the reset
+synchroniser and its scan bypass are moved to the west end of the band, and
+a trunk of drive-16 buffers every 400 um along the band's centre line feeds
+branches of at most eight loads, drive 8 above the leaves and drive 2 at
+them. The tree's cells and nets are held from repair. It has 11 trunk and
+1,518 branch buffers for 10,528 loads.
