@@ -115,3 +115,19 @@ noc_router_lp,setup_slack_ns,0.638612
 noc_router_lp,synth_cells,47001
 noc_router_lp,timed_endpoints,51108
 noc_router_lp,wire_length_um,5.05535e+06
+noc_router_ts,bench_cycles,16093
+noc_router_ts,bench_idle_latency_cycles,7
+noc_router_ts,bench_output_payload_mbps,8533.1
+noc_router_ts,cell_area_um2,1.5465e+06
+noc_router_ts,core_area_um2,5.99687e+06
+noc_router_ts,die_area_um2,6.13195e+06
+noc_router_ts,excepted_endpoints,21422
+noc_router_ts,exceptions,30
+noc_router_ts,hold_slack_ns,0.071932
+noc_router_ts,max_delays_ns,7.5
+noc_router_ts,period_ns,7.5
+noc_router_ts,power_mw,131.202
+noc_router_ts,setup_slack_ns,0.980702
+noc_router_ts,synth_cells,78887
+noc_router_ts,timed_endpoints,71348
+noc_router_ts,wire_length_um,7.53224e+06
