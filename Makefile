@@ -62,13 +62,20 @@ signoff-bench:
 signoff-early: $(BUILD)/flow/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
-# The five levels build in folders of their own, so make -j runs them side
-# by side
-.PHONY: ci ci-level ci-base
-ci: ci-base c8-ci-level f150-ci-level lp-ci-level ts-ci-level
+# The grade and the power recovery revision read the base's floorplan, so
+# they follow the base. The derivative and the revision with deadlines from
+# arrival touch nothing of the base's, so make -j runs them beside it.
+.PHONY: ci ci-level ci-chain ci-side
+ci: ci-chain ci-side
 
-ci-base:
+ci-chain:
 	$(MAKE) ci-level
+	$(MAKE) f150-ci-level
+	$(MAKE) lp-ci-level
+
+ci-side:
+	$(MAKE) c8-ci-level
+	$(MAKE) ts-ci-level
 
 ci-level: signoff-bench place check-floorplan equiv-place signoff-early
 
@@ -135,9 +142,26 @@ checks-eco2: eco2-gds
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: gds final-picture check-floorplan equiv-place
+# The base, its three changes, the grade and the power recovery revision run
+# in turn, because they read the base's floorplan or routed database. The
+# derivative and the revision with deadlines from arrival touch nothing of the
+# base's, so make -j runs them beside that chain.
+.PHONY: signoff signoff-base signoff-changes signoff-chain signoff-side
+signoff: signoff-chain signoff-side
+
+signoff-chain: signoff-changes
+	$(MAKE) f150-signoff
+	$(MAKE) lp-signoff
+
+signoff-side:
+	$(MAKE) signoff-c8
+	$(MAKE) ts-signoff
+
+signoff-base: gds final-picture check-floorplan equiv-place
 	$(MAKE) checks
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+signoff-changes: signoff-base
 	$(MAKE) eco1-gds eco1-equiv
 	$(MAKE) checks-eco1
 	$(MAKE) eco1-signoff
@@ -147,10 +171,6 @@ signoff: gds final-picture check-floorplan equiv-place
 	$(MAKE) eco1-metal-gds eco1-metal-equiv
 	$(MAKE) checks-eco1-metal
 	$(MAKE) eco1-metal-signoff
-	$(MAKE) signoff-c8
-	$(MAKE) f150-signoff
-	$(MAKE) lp-signoff
-	$(MAKE) ts-signoff
 
 # ============================================================================
 # Eight-connection derivative
@@ -170,7 +190,7 @@ c8-%: FORCE
 signoff-c8:
 	$(C8_MAKE) gds final-picture check-floorplan equiv-place
 	$(C8_MAKE) checks
-	signoff run signoff/noc_router_c8.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+	signoff run signoff/noc_router_c8.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 checks-c8:
 	$(C8_MAKE) checks
@@ -211,7 +231,7 @@ f150-signoff:
 	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
 	$(F150_MAKE) gds final-picture check-floorplan equiv equiv-place equiv-final
 	$(F150_MAKE) checks
-	signoff run signoff/noc_router_f150.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+	signoff run signoff/noc_router_f150.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 checks-f150:
 	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
@@ -252,7 +272,7 @@ lp-signoff:
 	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
 	$(LP_MAKE) gds final-picture check-floorplan equiv equiv-place equiv-final
 	$(LP_MAKE) checks
-	signoff run signoff/noc_router_lp.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+	signoff run signoff/noc_router_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 checks-lp:
 	$(MAKE) $(FLOW_OUT)/2_floorplan.odb
@@ -299,7 +319,7 @@ ts-signoff:
 	$(TS_MAKE) gds final-picture check-floorplan equiv equiv-place equiv-final
 	$(TS_MAKE) checks
 	$(TS_MAKE) signoff/noc_router_ts.power.toml
-	signoff run signoff/noc_router_ts.toml $(SIGNOFF_FLAGS) -j $(THREADS)
+	signoff run signoff/noc_router_ts.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 ts-signoff-bench ts-signoff-early:
 	$(TS_MAKE) ts-tb-sources

@@ -110,4 +110,4 @@ eco1-bench: $(ECO1_TB_BIN)
 
 .PHONY: eco1-signoff
 eco1-signoff: $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/synth/1_synth.v $(ECO1_RTL) $(ECO1_TB)
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)

@@ -141,7 +141,7 @@ checks-eco1-metal: eco1-metal-gds
 
 .PHONY: eco1-metal-signoff
 eco1-metal-signoff: $(EM_DIR)/6_final.gds $(ECO1_DIR)/synth/1_synth.v $(ECO1_RTL) $(ECO1_TB)
-	signoff run $(EM_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	signoff run $(EM_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # ============================================================================
 # Hand-off views

@@ -124,7 +124,7 @@ ECO2_CHECKS ?= lock,design,bench,equiv,frozen,slack
 # Whole sign-off, and the checks of the change alone between layouts
 .PHONY: eco2-signoff eco2-signoff-partial
 eco2-signoff: eco2-sources $(ECO2_DIR)/synth/1_synth.v $(ECO2_DIR)/6_final.gds
-	signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS)
+	signoff run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 eco2-signoff-partial: eco2-sources $(ECO2_DIR)/synth/1_synth.v $(ECO2_DIR)/6_final.gds
 	signoff run $(ECO2_CONFIG) --only $(ECO2_CHECKS) --out $(ECO2_DIR)/signoff -j $(THREADS)
