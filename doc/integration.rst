@@ -462,3 +462,56 @@ gives 68.49 mW (specification, section 13.4). The feed points are
 the base's (``signoff/noc_router.power.toml``), so the top level's
 TopMetal2 straps and their vias serve both. Neither late change is applied
 to the revision.
+
+12 Revision with deadlines from arrival
+=======================================
+
+``noc_router_ts`` is the power recovery revision with each guaranteed
+flit's deadline counted from its arrival (specification, section 14, and
+interface specification, section 6). Its ports, port budgets, clocks,
+modes and constraints (``func.sdc`` and ``shift.sdc``) are the base's, and
+its register map is unchanged. It has 20 SRAMs and an outline of its own,
+so a top level that takes it in place of the base gives it a larger slot,
+moves its pin channels and extends its grid. The pins keep their edges and
+order, and their places on the longer edges are those of the revision's
+LEF. Its hand-off files are in ``build/noc_router_ts/handoff/noc_router``
+under the base's file names, built by ``make handoff``.
+
+The figures that differ from the base are given below. Clock figures,
+drop and slack come from the revision's recorded whole sign-off (run 71,
+commit 0cea33e, runs/signoff.csv), and the SRAM advance from the flow's
+clock report of its routed database (run record *Revision noc_router_ts*).
+
+.. table:: Figures of the revision with deadlines from arrival that differ from the base
+
+   ======================================  ======================  ======================
+   figure                                  base                    revision
+   ======================================  ======================  ======================
+   outline                                 4,008.48 x 1,145.34 um  4,634.88 x 1,323.00 um
+   north pin channel, x from the core      1,857.07 to 2,150.88    1,857.07 to 2,777.28
+   south pin channel, x from the core      1,857.07 to 2,052.96    1,857.07 to 2,470.56
+   bridge pin zone, x from the core        3,898.67 to 3,996.96    4,316.27 to 4,623.36
+   ``clk`` insertion, slow / typ / fast    2.438, 1.532, 1.029 ns  2.591, 1.630, 1.089 ns
+   ``clk`` port skew, slow / typ / fast    0.071, 0.054, 0.046 ns  0.070, 0.044, 0.031 ns
+   ``cfg_clk`` insertion, slow / typ / f.  0.436, 0.272, 0.182 ns  0.621, 0.390, 0.257 ns
+   ``clk`` register skew, slow             0.195 ns                0.184 ns
+   SRAM advance, slow                      0.923 to 1.034 ns       0.935 to 1.069 ns
+   SRAM advance, fast                      0.398 to 0.447 ns       0.414 to 0.516 ns
+   workload power, typical                 113.1 mW                131.2 mW
+   TopMetal1 straps, ``VDD`` / ``VSS``     ..                      79 / 79
+   feed points, ``VDD`` / ``VSS``          745 / 738               1,014 / 1,014
+   static drop, ``VDD``                    0.054% (0.651 mV)       0.066% (0.79 mV)
+   static drop, ``VSS``                    0.063% (0.754 mV)       0.082% (0.979 mV)
+   setup slack at sign-off, slow           +0.635 ns               +0.981 ns
+   hold slack at sign-off, fast            +0.099 ns               +0.072 ns
+   ======================================  ======================  ======================
+
+The top level's TopMetal2 straps keep the base's pitch of 100 um a net,
+and the revision's feed points are where they cross its TopMetal1 straps
+(``signoff/noc_router_ts.power.toml``). The power budget takes 131.2 mW,
+33.9 mW above the power recovery revision's, with the SRAMs counted as
+sign-off's timer does (49.21 mW, against 72.44 mW by access count). The
+top level's clock plan takes the insertion and skew above. The block's
+timing views were written one corner a session, and no top-level session
+has read them. Neither late change is applied to the revision, and design
+review row S2 is closed only in it.

@@ -1404,3 +1404,39 @@ a trunk of drive-16 buffers every 400 um along the band's centre line feeds
 branches of at most eight loads, drive 8 above the leaves and drive 2 at
 them. The tree's cells and nets are held from repair. It has 11 trunk and
 1,518 branch buffers for 10,528 loads.
+
+14.9 Results
+------------
+
+The revision gave SIGNOFF PASS in its recorded whole run (run 71, commit
+0cea33e), with every timing target of the base at 7.5 ns. Its figures are
+given below. The run record *Revision noc_router_ts* compares them with
+the base's and the power recovery revision's.
+
+.. table:: Results of the revision
+
+   =======================================  ====================================
+   figure                                   value
+   =======================================  ====================================
+   setup, function, slow / typ / fast       +0.981, +2.399, +2.837 ns
+   hold, function, slow / typ / fast        +0.235, +0.151, +0.072 ns
+   setup, shift, slow                       +4.034 ns, the asynchronous reset
+   cells, synthesized / placed              78,887 / 96,896
+   die and utilisation                      6.13 mm2, 51.4%
+   ``clk`` insertion, slow / typ / fast     2.591, 1.630, 1.089 ns
+   SRAM clock advance, slow / fast          0.935 to 1.069 ns / 0.414 to 0.516 ns
+   static drop, ``VDD`` / ``VSS``           0.066%, 0.082%
+   workload power, typical                  131.2 mW (power recovery revision
+                                            97.3 mW)
+   output payload, idle latency             8,533 Mb/s, 7 cycles
+   =======================================  ====================================
+
+The stamps cost 33.9 mW on the workload against the power recovery
+revision: 15.9 mW in the slack registers, which count down in every cycle,
+6.6 mW in the read-ahead state, wrap counts and stamp counters, 8.2 mW in
+the larger clock tree and 1.5 mW in the stamp memories by sign-off's
+figure. The workload's queues never hold more than five flits, so it makes
+no stamp read. A revision that gates the slack registers of empty
+positions, or keeps positions 2 to 4 as due times instead of counting
+them down, would recover part of this, at the cost of a subtraction when a
+flit moves to position 1.

@@ -480,3 +480,17 @@ sessions read +0.403, +2.123 and +2.698 ns of setup and +0.098, +0.059 and
 +0.038 ns of hold at the slow, typical and fast corners (run 64, 21 s on 8
 threads), against sign-off's +0.639 ns setup at slow and +0.062 ns hold at
 fast. No top-level session has read these views.
+
+14 Views of the revision with deadlines from arrival
+====================================================
+
+``make handoff`` also builds the views of the revision with deadlines from
+arrival ``noc_router_ts`` (run record *Revision noc_router_ts*) in
+``build/noc_router_ts/handoff/noc_router``, with the base's ``func.sdc``
+and ``shift.sdc``. They come from the revision's own extraction with the
+technology LEF's via resistance and the cell Liberty that sign-off reads,
+one corner a session, from constraints without the driving cells. The view
+sessions read +0.778, +2.286 and +2.748 ns of setup and +0.145, +0.079 and
++0.037 ns of hold at the slow, typical and fast corners (run 72, commit
+11bc04c, 8 threads), against sign-off's +0.981 ns setup at slow
+and +0.072 ns hold at fast. No top-level session has read these views.
