@@ -1346,6 +1346,13 @@ pins tied as the others'. Port A writes the stamp at the flit's slot in its
 write cycle, and port B makes the read-ahead. Only the 192 guaranteed slots
 are used. The block has 20 macros, 1,537,872 um2 of them.
 
+Every new register but the stamp's pin register has a reset, and all are
+on the scan chains, which hold
+11,917 flops in the revision. No clock gate is added. The slack registers
+count down in every cycle, and the read-ahead state, wrap counts and stamp
+counters stay on the free-running clock too, which costs 6.6 mW in the
+workload (section 14.9).
+
 14.8 Floorplan
 --------------
 
