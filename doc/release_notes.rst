@@ -9,16 +9,83 @@ noc_router release notes
 
 ``noc_router`` is released as a set of routed databases for the top level:
 the base, its late changes, the eight-connection derivative, the 150 MHz
-speed grade and the power recovery revision. A release is one commit. A fresh clone of it with an empty
-build folder is rebuilt and signed off by
-``make signoff SIGNOFF_FLAGS=--release THREADS=8``, under whose release bars
+speed grade, the power recovery revision and the revision with deadlines
+from arrival. A release is one commit. A fresh clone of it with an empty
+build folder is rebuilt and signed off by ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` (from release 1.5 ``make -j2 signoff
+SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=7``), under whose release bars
 any open item fails, and ``make handoff`` then builds the views in the same
 clone. Each release keeps the databases of the one before it, as the SHA-256
 of their routed netlists shows. Releases are listed newest first, and the run
 numbers are those of the run table (`Runs of noc_router
 <../runs/README.rst>`__).
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is commit 06d0e05. It adds the revision with deadlines from
+arrival ``noc_router_ts`` and keeps the seven databases of release 1.4 as
+they were. A fresh clone of it, with an empty build folder and beside the
+locked limits and testbench, was rebuilt and signed off by ``make -j2
+signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=7`` in 103 minutes:
+the eight databases to GDS, the project's checks of each, and the whole
+sign-off of each configuration with the release bars, with the derivative
+and the new revision beside the chain of the others. All eight
+configurations gave SIGNOFF PASS with nothing open, and the lock check and
+the record check passed in each. The routed netlists of the seven earlier
+databases were identical to their releases' (8a283f44c56c, c633be38d747,
+4786505d0a57, 0f790274bfa8, 24524838af33, 39726ef6f383, d256f1a53850),
+and the revision's to its recorded run's (746dd5b5f82a). ``make handoff``
+then built the views of all seven hand-off databases in the same clone
+(run 73, run record `Release 1.5 <../runs/release-1.5.rst>`__, figures in
+`Sign-off figures of release 1.5 <../runs/release-1.5-summary.rst>`__).
+
+The revision's release figures are given below beside the power recovery
+revision's, from the same release run. Its targets are the base's (section
+3.1) with a ceiling of 120,000 cells, an outline of 5.0 to 6.2 mm2 and no
+power goal.
+
+.. table:: Release 1.5, power recovery revision and revision with deadlines from arrival
+
+   ==================================  ======================  ======================
+   figure                              power recovery          deadlines from arrival
+   ==================================  ======================  ======================
+   func setup, slow / typical / fast   +0.639 / +2.200 /       +0.981 / +2.399 /
+                                       +2.746 ns               +2.837 ns
+   func hold, slow / typical / fast    +0.195 / +0.120 /       +0.235 / +0.151 /
+                                       +0.062 ns               +0.072 ns
+   shift setup, slow / typical / fast  +1.060 / +3.600 /       +4.034 / +5.347 /
+                                       +5.059 ns               +6.074 ns
+   ``clk`` insertion, slow / fast      2.567 / 1.055 ns        2.591 / 1.089 ns
+   static drop, VDD / VSS              0.051 / 0.057%          0.066 / 0.082%
+   workload power, typical             97.3 mW                 131.2 mW
+   die                                 4.59 mm2                6.13 mm2
+   output payload                      8,533 Mb/s              8,533 Mb/s
+   placed cells                        63,610                  96,896
+   routed netlist, SHA-256             d256f1a53850            746dd5b5f82a
+   ==================================  ======================  ======================
+
+Closed in release 1.5: the revision with deadlines from arrival, which
+closes design review row S2 for itself. Each guaranteed flit's slack counts
+from its write, with the deadline in force when its slack is formed; each
+input has a fourth SRAM for the arrival stamps, five slack registers per
+queue with read-ahead and bypass by position, and wrap counts that keep
+every age exact up to saturation. Its specification (section 14), the
+grant order in the interface specification, the Murphi model of the
+read-ahead, the testbench copy with the new cases and the model's
+counterexamples, the two stamp placements compared at global route, a
+planned reset tree, the project checks, whole sign-off, hand-off views and
+design review rows H1 to H5 are in. The finding of the review of release
+1.4 is closed: the reset of the new revision is distributed as a planned
+tree, with 4.03 ns to spare in shift mode where the power recovery revision
+had 1.06 ns. Continuous integration (``.ci/run``), now two streams under ``make -j2``, passed on a clean clone in 13 minutes (run 74). Open: row S2 in every other database; no bench case reads a flit
+after three stamp counter wraps; the workload makes no stamp read; the
+testbench copy takes 42.7 s in the four-state simulator; the revision's
+cells exceed the plan's estimate, leaving 2.6% of growth in its outline;
+idle power of both revisions is not measured. What stays open otherwise is
+listed in section 3.2 and in the README.
+
+2 Release 1.4
 =============
 
 Release 1.4 is commit 57bd81f. It adds the power recovery revision
@@ -38,7 +105,7 @@ run record `Release 1.4 <../runs/release-1.4.rst>`__, figures in `Sign-off
 figures of release 1.4 <../runs/release-1.4-summary.rst>`__).
 
 The revision's release figures are given below beside the base's, from the
-same release run. Its targets are the base's (section 2.1) with the
+same release run. Its targets are the base's (section 3.1) with the
 workload power at most 101.8 mW.
 
 .. table:: Release 1.4, base and power recovery revision
@@ -77,9 +144,9 @@ trees (526 in the base and its changes, 501 in the derivative, 539 in the
 grade), the revision's idle power is not measured because the testbench has
 no run without traffic, and sizing recovery is not in the flow because it
 broke electrical limits at sign-off. What stays open otherwise is listed in
-section 2.2 and in the README.
+section 3.2 and in the README.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is commit 2f28d32. It adds the 150 MHz speed grade
@@ -99,7 +166,7 @@ grade's included, in the same clone (run 48, run record `Release 1.3
 <../runs/release-1.3-summary.rst>`__).
 
 The grade's release figures are given below beside the base's, from the
-same release run. Its target table is in section 2.1.
+same release run. Its target table is in section 3.1.
 
 .. table:: Release 1.3, base and speed grade
 
@@ -132,7 +199,7 @@ closed without it. Open: the testbench is given its router period ahead of
 sign-off's rounded one, and the grade keeps no margin for a patch of its
 routed database (listed below). What stays open otherwise is unchanged.
 
-2.1 Targets against results
+3.1 Targets against results
 ---------------------------
 
 The tables of this section give every target at release 1.3, and the
@@ -270,7 +337,7 @@ either. Each sign-off run lists its undecided points in
 of its 33,499 points against the RTL (9,685 of 9,695 next states), and all
 9,695 registers against its synthesized netlist.
 
-2.2 Closed and open
+3.2 Closed and open
 -------------------
 
 What was closed and what stayed open at release 1.3 is listed below. The
@@ -317,10 +384,10 @@ Open, with the reason:
   guaranteed queue that fills behind a stalled receiver closes its input's
   window; the router's own outputs towards another router).
 - The planned size: 47,597 logic cells against the first estimate of 30,000
-  (section 2.1).
+  (section 3.1).
 - Equivalence with the RTL is proved at all but ten compare points in every
   database, the derivative's and the grade's included. The next states of
-  the ten ECC error flags rest on random runs (section 2.1).
+  the ten ECC error flags rest on random runs (section 3.1).
 - The clock figures of backlog promotion in metal are not equal to the
   base's, although the clock's cells and wires are: the new wires' coupling
   puts the mean ``clk`` insertion 3.9 ps later at the slow corner and the
@@ -371,7 +438,7 @@ Other listed differences:
   approved for it needs a new layout of the grade (specification, section
   12.2).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is commit 49b9bf5. It adds backlog promotion made in metal alone
@@ -421,9 +488,9 @@ review rows E1 to E5. The specification says why the credit reserve can't
 be made in metal on this base and what spares would let it. Open: the metal
 change's clock figures are 3.9 ps (insertion, slow) and 4.0 ps (skew) above
 the base's rather than equal, and its route rerouted two held signal nets
-(section 2.2). What stays open otherwise is unchanged and listed there.
+(section 3.2). What stays open otherwise is unchanged and listed there.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit 0f9726e. It adds the eight-connection derivative
@@ -442,7 +509,7 @@ derivative in the same clone (run 32, run record `Release 1.1
 <../runs/release-1.1-summary.rst>`__).
 
 The derivative's release figures are given below beside the base's, from
-the same release run. Its target table is in section 2.1.
+the same release run. Its target table is in section 3.1.
 
 .. table:: Release 1.1, base and derivative
 
@@ -473,9 +540,9 @@ whole sign-off, its bench at eight connections with its own mutants and
 coverage, the late changes' patched copies at eight connections, its
 hand-off views and design review rows D1 to D3. The derivative's layout
 stages time with sign-off's cell Liberty and the LEF's via resistance.
-What stays open is listed in section 2.2 and holds for both levels.
+What stays open is listed in section 3.2 and holds for both levels.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit 4374658. A fresh clone of it with an empty build
@@ -493,7 +560,7 @@ the base and of the database with both changes in the same clone.
 The release figures of each database are given below. Slack is the worst of
 each mode and corner, extracted, with 5% OCV, and equivalence is the routed
 netlist against its own RTL (base, or the RTL with the changes applied). In
-every database ten registers rest on random runs, as section 2.1 explains.
+every database ten registers rest on random runs, as section 3.1 explains.
 
 .. table:: Release 1.0 by database
 
@@ -516,11 +583,11 @@ every database ten registers rest on random runs, as section 2.1 explains.
    routed netlist, SHA-256             8a283f44c56c        c633be38d747        4786505d0a57
    ==================================  ==================  ==================  ==================
 
-What is closed and what stays open is listed in section 2.2. Neither late
+What is closed and what stays open is listed in section 3.2. Neither late
 change is approved yet, so the base is the database to integrate until they
 are (integration notes, section 8).
 
-6 RTL freeze
+7 RTL freeze
 ============
 
 The RTL is frozen at commit de58087. The outline it gives is 4,008.48 by

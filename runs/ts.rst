@@ -233,7 +233,7 @@ database, and the reset slack from the same report at the slow corner.
    hold, shift, slow / typ / fast          +0.241, +0.204, +0.099  +0.195, +0.120, +0.062  +0.235, +0.151, +0.072
    synthesized cells (sign-off's count)    49,690                  47,001                  78,887
    placed cells                            63,007                  63,610                  96,896
-   cell area                               1,049,168 um2           1,053,791 um2           1,546,500 um2
+   cell area                               1,049,168 um2           1,053,791 um2           1,546,498 um2
    die                                     4,008.48 x 1,145.34 um  4,008.48 x 1,145.34 um  4,634.88 x 1,323.00 um
    utilisation                             51.4%                   51.5%                   51.4%
    ``clk`` insertion, slow / typ / fast    2.438, 1.532, 1.029 ns  2.567, 1.596, 1.055 ns  2.591, 1.630, 1.089 ns
