@@ -1447,3 +1447,200 @@ no stamp read. A revision that gates the slack registers of empty
 positions, or keeps positions 2 to 4 as due times instead of counting
 them down, would recover part of this, at the cost of a subtraction when a
 flit moves to position 1.
+
+15 Integration trial in a top level
+===================================
+
+``noc_strip`` is a trial top level that reads the base's hand-off views as a
+chip team would. It stands for the strip between the CPU cluster and the
+peripheral subsystem: the released base ``noc_router`` as a hardened block,
+and beside each of its ports the partner's own pin registers, which stand
+for the partners. It is not the chip. It changes nothing in the block: the
+base's routed netlist, DEF and GDS stay as released, and a fault that the
+trial finds in a view or in the integration notes is mended in the view's
+generator or in the notes, with a review row (review rows I1 to I4).
+
+.. table:: Targets of the trial
+
+   =========================================  ==========================================
+   target                                     value
+   =========================================  ==========================================
+   clocks, budgets, crossing bound            the base's, in modes ``func`` and
+                                              ``shift``, at the top's pins
+   signal layers / supply layers              Metal1 to Metal5 / up to TopMetal2
+   cells of the top                           at most 2,000, twice the estimate of
+                                              about 900 at synthesis
+   die area                                   at most 5.6 mm2
+   output payload at the top's pins           at least 8,500 Mbit/s
+   idle latency at the top's pins             at most 10 cycles
+   static drop of the top                     at most 3% a rail
+   block drop plus top drop at the block's    at most 36 mV a rail (3%)
+   feed points
+   views against flat timing                  every interface's Liberty slack at most
+                                              10 ps above and 50 ps below its flat
+                                              slack, every corner and mode
+   partner against port-register clock        within 100 ps at every corner, on ``clk``
+                                              and ``cfg_clk``
+   =========================================  ==========================================
+
+The block keeps its own limits and its own whole sign-off, which must pass
+on the same GDS and RTL before the top's.
+
+15.1 Design and partners
+------------------------
+
+The top module ``noc_strip`` has the router's pins with their names and
+directions unchanged (``cpu_``, ``dma_``, ``sdram_``, ``flash_``,
+``bridge_``, ``cfg_``, ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``,
+``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``), so the base's port
+budgets read the same at both levels. It holds ``u_router``, an instance of
+``noc_router`` with no parameter override, and six partner instances.
+
+- ``strip_link``, one a flit port (``u_link_cpu``, ``u_link_dma``,
+  ``u_link_sdram``, ``u_link_flash``, ``u_link_bridge``): a register on
+  valid and on each of the 78 flit bits (data, check bits, ID, type) from
+  the top's pins to the router's rx pins, one on valid and each flit bit
+  from the router's tx pins to the top's pins, and one on each credit wire
+  (``P_rx_credit`` out, ``P_tx_credit`` in). Each direction gains one
+  cycle. 160 registers a link.
+- ``strip_cfg`` on ``cfg_clk``: a register on each request pin (``cfg_req``,
+  ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, 46) and on each response pin
+  (``cfg_ack``, ``cfg_rdata``, ``cfg_error``, 34). The four-phase handshake
+  of the interface specification, section 3, holds through the registers,
+  since each level only moves one cycle later.
+- Valid, credit and handshake registers (``P_rx_valid``, ``P_tx_valid``,
+  both credits, ``cfg_req``, ``cfg_ack``) are reset to 0 through a two-flop
+  reset synchroniser of the partner's own, from ``rst_n`` in each link and
+  from ``cfg_rst_n`` in ``strip_cfg``. A partner so leaves reset within a
+  cycle of the router, as the integration notes require (section 3). Data
+  registers take no reset.
+- In ``scan_mode`` each partner synchroniser's output is its reset pin, as
+  in the router's own synchronisers (review row I3): its two flops are on
+  the chains, and would otherwise clear the partner registers in mid-shift
+  whenever a 0 reached the second stage.
+
+The top has 810 flops in the links and 82 in ``strip_cfg``, about 890 in
+all, and about 900 cells of its own at synthesis. Tie cells, port buffers,
+clock, reset and scan-enable buffers and antenna diodes take it to about
+3,800 placed cells.
+
+15.2 Credit loop and latency at the top's pins
+----------------------------------------------
+
+Each direction gains one register, so the credit loop seen from the top's
+pins is two cycles longer than the router's. A flit on the top's rx pins in
+cycle 0 reaches the router's pins in cycle 1; the router's credit pulse
+(its cycle 4 from its pins, cycle 5 here) reaches the top's pins in cycle 6.
+A sender at the top's pins with registers at its own pins counts it in
+cycle 7, selects in cycle 8 and drives in cycle 9. It therefore keeps
+K = 9 credits back from best effort (4 plus the 5 cycles from the router's
+credit pulse to the next flit on its pins) and shapes guaranteed bursts to
+at most 23 flits (the guaranteed queue of 32 less K). The router still sees
+a sender that keeps 7 credits back.
+
+An idle, eligible flit takes the router's cycles plus 2, so the idle latency
+at the top's pins is at most 10 cycles (the router's 8 and one partner
+register each way). The output payload is the router's, since the partner
+registers add no bubble.
+
+15.3 Clocks
+-----------
+
+The top's ``clk`` tree drives the router's ``clk`` pin and every link
+register; its ``cfg_clk`` tree drives the router's ``cfg_clk`` pin and
+``strip_cfg``. Partner registers must take their clock when the router's
+port registers do (review row I2). The target is the mean arrival of the
+router's port registers, the 808 flit-port registers on ``clk`` and the
+67 register-port registers on ``cfg_clk``, measured from the router's
+clock pins at each corner in a flat session of the routed block. It is not
+the integration notes' insertion delay, which is sign-off's mean over all
+registers counted from the input of the driver that the block's
+constraints put on the clock pin.
+
+The views carry the target as the clock-tree path attributes of the
+block's clock pins (the maximum and minimum clock-tree path of each pin, by
+input transition), so that the tree builder, which ignores a latency set on
+a pin and takes the mean of a macro pin's maximum rise and fall paths,
+balances the partners to it. The top's trees are built so that the mean
+arrival of the partner registers lies within 100 ps of the port registers'
+at every corner on both clocks, from a flat report. Shift mode uses the
+same trees at 25 MHz.
+
+15.4 Scan
+---------
+
+Every partner flop is a scan flop. The partner registers join the router's
+chains at the top, ahead of each chain's first router flop: the links'
+registers on chains 0 to 6, split by place, and ``strip_cfg``'s on chain 7.
+The top's ``scan_in[c]`` feeds the chain's first partner flop and the last
+feeds the router's ``scan_in[c]``; the router's ``scan_out[c]`` is the top's
+``scan_out[c]``. The tester still sees eight chains. No chain ends on a
+synchroniser's first stage.
+
+15.5 Floorplan
+--------------
+
+The router is placed whole, unmirrored, with a halo in which the top
+places nothing. Bands of rows around it hold the partners:
+
+- north: the CPU and DMA links, beside their router pins;
+- south: the SDRAM, flash and bridge links, the bridge at the east end;
+- west: ``strip_cfg``, the reset synchronisers and the roots of both clock
+  trees.
+
+No band lies east of the halo. Each band is only as tall as its partners
+need at about 50% row use, about 50 um, so the outline is about 4,110 by
+1,270 um, 5.2 mm2. The router's SDRAM and flash pins share a window of
+about 196 um between its south macros, and their 320 partner registers fill
+about 800 um of the south band. The top's pins therefore lie along each
+band in the order of their partner registers, on the router's side of the
+strip, and not straight outside the router's pins, so that only the
+router-side nets converge on each window (review row I1). The register
+port, clocks, resets and scan pins are on the west edge, and no signal pin
+is on the east edge. Signals use Metal1 to Metal5 in the bands, since the
+block's abstract blocks Metal1 to TopMetal1 over it.
+
+The block's abstract carries no antenna areas of its own. The top places
+an antenna diode beside each of the block's inputs and beside each gate
+that the block drives, before global routing.
+
+15.6 Power
+----------
+
+TopMetal2 straps run east to west over the whole strip at the feed model
+of the integration notes (section 2): one strap a net every 100 um,
+``VDD`` 25 um north of the router's core south edge and ``VSS`` 50 um
+north of each ``VDD`` strap. Each is joined by a via array to every router
+TopMetal1 strap of its net that it crosses and to the bands' own grid.
+They are the top's supply pins, fed at both ends in the trial's power file,
+which stands for the chip's grid, so supply pins reach the east edge.
+
+The drop is split between the levels. The top's own drop stays within 3%
+a rail at its sign-off, and at the router's feed points at most 35.3 mV on
+``VDD`` and 35.2 mV on ``VSS``, so that the block's own drop (0.651 and
+0.754 mV in the base's whole sign-off, runs/signoff.csv) and the top's add to at most 36 mV. A script
+reads both runs and adds them at each feed point.
+
+15.7 Views and flat timing
+--------------------------
+
+Sign-off times the top with the block's Liberty views by corner. The
+base's views are made from sign-off's own extraction of the base, its
+parasitics by corner, because the router's own extractor finds 4.7% more
+wire capacitance, which lengthens the views' clock-to-output by about
+0.14 ns at the slow corner and makes them optimistic for hold at the
+partners (review row I4).
+
+A script of the project times the strip flat in the sign-off timer: the
+top's final netlist linked with the block's routed netlist, each level's
+SPEF from its own sign-off extraction at each corner (the block's under
+``u_router``), modes ``func`` and ``shift``, corners slow, typical and fast,
+the limits' uncertainty and 5% on-chip variation, and the block's own
+exceptions carried up under ``u_router``. For every interface (each flit
+port's rx, tx and credit paths between partner and router, and the
+register port in both directions) it gives the worst setup and hold slack
+of the Liberty run and of the flat run side by side. The views are
+accepted when no interface's Liberty slack lies more than 10 ps above its
+flat slack or more than 50 ps below it, at every corner and in both modes.
+A difference outside that band is a finding with its cause, and the views'
+generator is corrected.
