@@ -14,6 +14,7 @@ all: synth
 
 FORCE:
 
+-include strip/strip.mk
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
