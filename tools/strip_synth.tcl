@@ -2,8 +2,9 @@
 # strip_synth.tcl : gate-level synthesis of the trial top level noc_strip
 # ----------------------------------------------------------------------------
 
-# The router is the hardened block, read as its slow-corner view and its
-# abstract, so the netlist holds it as one instance of the macro noc_router.
+# The router is the hardened block. Its RTL gives only the ports of a black
+# box, so the netlist holds it as one instance of noc_router, and synthesis
+# needs none of its views. The partner registers face its pins straight.
 
 set out  $env(SYNTH_DIR)
 set kit  $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -15,11 +16,9 @@ set_thread_count $env(THREADS)
 # ============================================================================
 
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $env(BLOCK_LIB)
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $env(BLOCK_LEF)
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
@@ -37,6 +36,7 @@ set_design_rules -same_polarity -no_loops
 # Design and constraints
 # ============================================================================
 
+read_rtl -blackbox noc_router {*}$env(BLOCK_RTL)
 read_rtl -top noc_strip {*}$env(RTL_FILES)
 link_design
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)

@@ -71,19 +71,18 @@ equiv: $(EQUIV_NETLIST)
 # Synthesis of the trial top level
 # ============================================================================
 
-# The block enters as its hand-off abstract and slow-corner view, so the
-# synthesis reruns when their content changes
+# The block enters as a black box of its RTL's ports
 STRIP_SYNTH_STAMP := $(STRIP_BUILD)/synth/inputs.sha
 
 $(STRIP_SYNTH_STAMP): FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STRIP_RTL) $(STRIP_SDC_FUNC) $(STRIP_BLOCK_LIB) $(STRIP_BLOCK_LEF) tools/strip_synth.tcl > $@.new
+	@sha256sum $(STRIP_RTL) $(RTL_FILES) $(STRIP_SDC_FUNC) tools/strip_synth.tcl > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(STRIP_BUILD)/synth/1_synth.v: $(STRIP_SYNTH_STAMP)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	SYNTH_DIR=$(@D) SYNTH_SDC=$(STRIP_SDC_FUNC) THREADS=$(THREADS) PDK_ROOT=$(PDK_ROOT) \
-	RTL_FILES="$(STRIP_RTL)" BLOCK_LIB=$(STRIP_BLOCK_LIB) BLOCK_LEF=$(STRIP_BLOCK_LEF) \
+	RTL_FILES="$(STRIP_RTL)" BLOCK_RTL="$(RTL_FILES)" \
 	$(SYNTH) tools/strip_synth.tcl > $(@D)/synth.log 2>&1 || (tail -n 30 $(@D)/synth.log; exit 1)
 	cat $(@D)/synth_counts.txt
