@@ -16,10 +16,9 @@ STRIP_CONFIG     := signoff/noc_strip.toml
 -include strip/flat.mk
 -include strip/tests.mk
 
-# The views come from the base's hand-off folder, which follows the base's
-# whole sign-off. A missing folder stops the strip here.
-$(STRIP_BLOCK_LIB) $(STRIP_BLOCK_LEF):
-	@test -s $@ || { echo "strip: $@ is missing, run make handoff for the base first"; exit 1; }
+# The layout and sign-off read the block's hand-off folder, whose list of
+# checksums the base's hand-off rule writes after the base's whole sign-off
+STRIP_HANDOFF    := $(STRIP_VIEWS)/sha256sums.txt
 
 .PHONY: strip-synth
 strip-synth: $(STRIP_BUILD)/synth/1_synth.v
