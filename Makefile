@@ -77,6 +77,7 @@ ci-chain:
 ci-side:
 	$(MAKE) c8-ci-level
 	$(MAKE) ts-ci-level
+	$(MAKE) strip-ci-level
 
 ci-level: signoff-bench place check-floorplan equiv-place signoff-early
 
@@ -146,9 +147,10 @@ SIGNOFF_FLAGS ?=
 # The base, its three changes, the grade and the power recovery revision run
 # in turn, because they read the base's floorplan or routed database. The
 # derivative and the revision with deadlines from arrival touch nothing of the
-# base's, so make -j runs them beside that chain.
+# base's, so make -j runs them beside that chain. The trial top level waits
+# for the base's whole sign-off and then takes the first free stream.
 .PHONY: signoff signoff-base signoff-changes signoff-chain signoff-side
-signoff: signoff-chain signoff-side
+signoff: signoff-chain signoff-side signoff-strip
 
 signoff-chain: signoff-changes
 	$(MAKE) f150-signoff
@@ -344,6 +346,34 @@ signoff/noc_router_ts.power.toml: $(TS_BUILD)/flow/6_final.odb scripts/power_sou
 
 runs/layout_ts.png: $(TS_BUILD)/flow/final.png
 	convert $< -resize 900x -colors 64 PNG8:$@
+
+# ============================================================================
+# Trial top level
+# ============================================================================
+
+# noc_strip reads the base's hand-off views, made from the base's whole
+# sign-off, and its own whole run reads that run through the check of levels,
+# so it follows the base. Its flat timing and the sum of both levels' drops
+# read both runs.
+.PHONY: strip-signoff strip-signoff-bench strip-signoff-early strip-ci-level signoff-strip
+strip-signoff-bench:
+	signoff run $(STRIP_CONFIG) --only $(CI_CHECKS) --out $(STRIP_BUILD)/signoff_bench -j $(SIGNOFF_JOBS)
+
+strip-signoff-early: $(STRIP_BUILD)/synth/1_synth.v
+	signoff run $(STRIP_CONFIG) --early $< --out $(STRIP_BUILD)/signoff_early -j $(SIGNOFF_JOBS)
+
+strip-ci-level: strip-signoff-bench strip-signoff-early
+
+strip-signoff:
+	$(MAKE) $(STRIP_HANDOFF)
+	$(MAKE) strip-gds strip-picture
+	$(MAKE) checks-strip
+	$(MAKE) signoff/noc_strip.power.toml
+	signoff run $(STRIP_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(MAKE) strip-flat strip-drop
+
+signoff-strip: signoff-base
+	$(MAKE) strip-signoff
 
 # Table of the last whole sign-off of each database, generated for runs/
 SUMMARY_RUN ?= Runs of make signoff.
