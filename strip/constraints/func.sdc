@@ -105,6 +105,12 @@ set_output_delay {*}$register_edge -min 0.0 $register_outputs
 # the router's own reset synchronisers, so it gets a bound of one router
 # period in place of a clock edge and no hold check.
 
+# Each reset pin of the block has a setup arc to its clock in the block's
+# view, which an unclocked port leaves unconstrained; the input delay gives
+# it a launching clock, and the bound below replaces its edge
+set_input_delay 0 -clock clk     [get_ports rst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+
 # Router-domain reset into the link and router synchronisers, bounded
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
 # Router-domain reset assertion, no hold check
