@@ -151,7 +151,7 @@ eco1-metal-signoff: $(EM_DIR)/6_final.gds $(ECO1_DIR)/synth/1_synth.v $(ECO1_RTL
 EM_VIEWS := $(EM_DIR)/views
 $(EM_VIEWS)/%: export FLOW_VARIANT := noc_router_eco1_metal
 
-$(eval $(call views_rules,$(EM_DIR),$(EM_VIEWS)))
+$(eval $(call views_rules,$(EM_DIR),$(EM_VIEWS),build/signoff/noc_router_eco1_metal))
 $(eval $(call handoff_rules,$(EM_DIR),$(EM_VIEWS),noc_router_eco1_metal))
 $(EM_VIEWS)/stamps/extract.sha $(EM_VIEWS)/stamps/views.sha: STAMP_INPUTS += flow/noc_router_eco1_metal.tcl
 

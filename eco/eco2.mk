@@ -136,7 +136,7 @@ eco2-signoff-partial: eco2-sources $(ECO2_DIR)/synth/1_synth.v $(ECO2_DIR)/6_fin
 ECO2_VIEWS := $(ECO2_DIR)/views
 
 # The base's steps, on this database as it stands
-$(eval $(call views_rules,$(ECO2_DIR),$(ECO2_VIEWS)))
+$(eval $(call views_rules,$(ECO2_DIR),$(ECO2_VIEWS),build/signoff/noc_router_eco2))
 $(eval $(call handoff_rules,$(ECO2_DIR),$(ECO2_VIEWS),noc_router_eco2))
 
 .PHONY: eco2-views

@@ -144,8 +144,9 @@ $(FLOW_OUT)/reports/classes_4_cts_fast.rpt: $(FLOW_OUT)/4_cts.odb scripts/path_c
 	$(call class_report,4_cts,global,fast)
 
 # The routed database on the parasitics of a sign-off run, whose folder
-# SIGNOFF_OUT names
-SIGNOFF_OUT ?= build/signoff/noc_router
+# SIGNOFF_OUT names. Sign-off writes each database's run under the name of
+# its build folder.
+SIGNOFF_OUT ?= build/signoff/$(notdir $(BUILD))
 
 $(FLOW_OUT)/reports/classes_6_final_slow.rpt: $(FLOW_OUT)/6_final.odb scripts/path_classes.tcl flow/classes.tcl FORCE
 	$(call class_report,6_final,extracted,slow,$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
@@ -201,12 +202,20 @@ HANDOFF_FILES := noc_router.gds noc_router.v noc_router.lef \
                  $(foreach corner,$(VIEW_CORNERS),noc_router_$(corner).lib noc_router_$(corner).spef) \
                  func.sdc shift.sdc
 
-# views_rules DATABASE_FOLDER, VIEWS_FOLDER
-# The views take the routed database as it stands and build none. Its content
-# is stamped with the scripts, so that the views follow the database that
-# sign-off read, whatever the file times of the stages behind it.
+# Cell and memory LEFs whose antenna areas the abstract's pins must sum
+VIEW_CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+
+# views_rules DATABASE_FOLDER, VIEWS_FOLDER[, SIGNOFF_FOLDER]
+# The views take the routed database as it stands and build none. Their
+# parasitics are those of the database's whole sign-off run (SIGNOFF_FOLDER,
+# SIGNOFF_OUT by default), which must have read this database's DEF. Every
+# input is stamped by content, so that the views follow the database and the
+# extraction that sign-off read, whatever the file times behind them.
 define views_rules
-$(2)/stamps/extract.sha: STAMP_INPUTS = $(1)/6_final.odb $(SETTINGS) flow/extract.tcl
+$(2)/stamps/extract.sha: STAMP_INPUTS = $(1)/6_final.odb $(1)/6_final.def $(SETTINGS) flow/extract.tcl \
+                                        scripts/lef_antenna.py $(VIEW_CELL_LEFS)
 $(2)/stamps/views.sha:   STAMP_INPUTS = $(SETTINGS) flow/views.tcl $(SDC_FUNC)
 
 $(2)/stamps/%.sha: FORCE
@@ -214,20 +223,46 @@ $(2)/stamps/%.sha: FORCE
 	@sha256sum $$(STAMP_INPUTS) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
-# Abstract and the parasitics of every corner, from one extraction
-$(2)/noc_router.lef $(foreach corner,$(VIEW_CORNERS),$(2)/noc_router_$(corner).spef) &: $(2)/stamps/extract.sha
+$(2)/%: VIEWS_SIGNOFF = $(or $(3),$(SIGNOFF_OUT))
+
+# Sign-off's run must exist and hold this DEF among its inputs. Its SPEFs
+# are stamped without their date line, so that a repeated run with the same
+# extraction leaves the views as they are.
+$(2)/stamps/parasitics.sha: FORCE
+	@test -f $$(VIEWS_SIGNOFF)/report.json \
+	  || { echo "views: no sign-off run in $$(VIEWS_SIGNOFF); run the whole sign-off of $(1) first"; exit 1; }
+	@grep -q "\"$(1)/6_final.def\": \"$$$$(sha256sum $(1)/6_final.def | cut -d ' ' -f 1)\"" \
+	  $$(VIEWS_SIGNOFF)/report.json \
+	  || { echo "views: $$(VIEWS_SIGNOFF) did not sign off this $(1)/6_final.def; run its sign-off again"; exit 1; }
+	@mkdir -p $$(@D)
+	@for spef in $(foreach corner,$(VIEW_CORNERS),$$(VIEWS_SIGNOFF)/parasitics/$(corner).spef); do \
+	  test -s $$$$spef || { echo "views: sign-off's parasitics missing: $$$$spef"; exit 1; }; \
+	  echo "$$$$(grep -v '^\*DATE ' $$$$spef | sha256sum | cut -d ' ' -f 1)  $$$$spef"; \
+	done > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+
+# Abstract, with its antenna areas checked against the routed nets
+$(2)/noc_router.lef: $(2)/stamps/extract.sha
 	@echo "views: flow/extract.tcl on $(1)"
 	@BUILD=$(BUILD) DATABASE=$(1)/6_final.odb VIEWS=$(2) THREADS=$(THREADS) \
 	  $(PNR) -exit -no_init -threads $(THREADS) flow/extract.tcl > $(2)/extract.log 2>&1 \
-	  || { tail -n 30 $(2)/extract.log; rm -f $(2)/noc_router.lef $(2)/noc_router_*.spef; exit 1; }
+	  || { tail -n 30 $(2)/extract.log; rm -f $$@; exit 1; }
+	@$(PYTHON_EXE) scripts/lef_antenna.py --lef $$@ --def $(1)/6_final.def --cells $(VIEW_CELL_LEFS) \
+	  --report $(2)/noc_router.antenna || { rm -f $$@; exit 1; }
+
+# Sign-off's parasitics of every corner, copied so that a top that times the
+# block flat reads what the views were written from
+$(foreach corner,$(VIEW_CORNERS),$(2)/noc_router_$(corner).spef) &: $(2)/stamps/parasitics.sha
+	@echo "views: parasitics of $$(VIEWS_SIGNOFF)"
+	@$(foreach corner,$(VIEW_CORNERS),cp $$(VIEWS_SIGNOFF)/parasitics/$(corner).spef $(2)/noc_router_$(corner).spef && ) true
 
 # Each corner's timing view in a session of its own
-$(2)/noc_router_%.lib $(2)/noc_router_%.ports: $(2)/noc_router_%.spef $(2)/stamps/views.sha
+$(2)/noc_router_%.lib $(2)/noc_router_%.ports $(2)/noc_router_%.clocks: $(2)/noc_router_%.spef $(2)/stamps/views.sha
 	@echo "views: flow/views.tcl at $$*"
 	@BUILD=$(BUILD) DATABASE=$(1)/6_final.odb VIEWS=$(2) SDC=$(SDC_FUNC) THREADS=$(THREADS) \
-	  CORNER=$$(firstword $$(subst _, ,$$*)) \
+	  CORNER=$$(firstword $$(subst _, ,$$*)) SIGNOFF_REPORT=$$(VIEWS_SIGNOFF)/report.json \
 	  $(PNR) -exit -no_init -threads $(THREADS) flow/views.tcl > $(2)/views_$$*.log 2>&1 \
-	  || { tail -n 30 $(2)/views_$$*.log; rm -f $(2)/noc_router_$$*.lib; exit 1; }
+	  || { tail -n 30 $(2)/views_$$*.log; rm -f $(2)/noc_router_$$*.lib $(2)/noc_router_$$*.clocks; exit 1; }
 endef
 
 # handoff_rules DATABASE_FOLDER, VIEWS_FOLDER, NAME
