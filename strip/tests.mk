@@ -84,8 +84,26 @@ strip-equiv-final:
 	$(call strip_equiv,$(STRIP_GATE_NETLIST),$(STRIP_EQUIV_FINAL_DIR),)
 
 # ============================================================================
+# Partner resets at the router's side
+# ============================================================================
+
+# The partners alone, from their RTL: each valid, credit and handshake
+# register is low in reset and for the synchroniser's two edges after it,
+# and in scan_mode only while the reset pin is low. The strip's bench sees
+# them at the top's pins only, where the router hides the request level.
+.PHONY: strip-partner-reset
+strip-partner-reset:
+	@mkdir -p $(STRIP_GATE_DIR)
+	@printf '%s\n' strip/rtl/strip_link.sv strip/rtl/strip_cfg.sv strip/tests/strip_partner_tb.sv \
+	  > $(STRIP_GATE_DIR)/strip_partner_tb.f
+	@timeout $(STRIP_GATE_TIMEOUT) $(call SIM_BENCH,$(STRIP_GATE_DIR)/strip_partner_tb.f,strip_partner_tb) \
+	  > $(STRIP_GATE_DIR)/partner_reset.log 2>&1; \
+	code=$$?; grep -E '^(FAIL|PARTNER)' $(STRIP_GATE_DIR)/partner_reset.log; \
+	test $$code -eq 0 && grep -q '^PARTNER RESET PASS$$' $(STRIP_GATE_DIR)/partner_reset.log
+
+# ============================================================================
 # All checks of the strip
 # ============================================================================
 
 .PHONY: checks-strip
-checks-strip: checks-strip-floorplan strip-scan-shift strip-xcheck strip-equiv
+checks-strip: checks-strip-floorplan strip-scan-shift strip-xcheck strip-equiv strip-partner-reset

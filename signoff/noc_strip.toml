@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# noc_strip.toml : sign-off configuration of the trial top level
+# ----------------------------------------------------------------------------
+
+include = ["signoff/noc_strip.limits.toml", "signoff/noc_strip.power.toml"]
+design  = "design_strip.json"
+
+[files]
+synth = "build/noc_strip/synth/1_synth.v"
+def   = "build/noc_strip/flow/6_final.def"
+gds   = "build/noc_strip/flow/6_final.gds"
+
+# The released base as a hardened block: its abstract and timing views from
+# the hand-off folder, and the GDS that its whole sign-off read
+[[macro]]
+name = "noc_router"
+lef  = "build/noc_router/handoff/noc_router/noc_router.lef"
+gds  = "build/noc_router/flow/6_final.gds"
+lib  = { slow = "build/noc_router/handoff/noc_router/noc_router_slow_1p08V_125C.lib", typical = "build/noc_router/handoff/noc_router/noc_router_typ_1p20V_25C.lib", fast = "build/noc_router/handoff/noc_router/noc_router_fast_1p32V_m40C.lib" }
+report = "build/signoff/noc_router/report.json"
+
+# Kit memories inside the block
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["strip/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["strip/constraints/shift.sdc"]
+
+# Scan, stitched after placement ahead of the router's chains
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the partner flops are swapped to scan flops after the floorplan and stitched ahead of the router's chains after the first placement"
+
+# The router's modules are the block's, tested by its own bench and sign-off
+[[mutants.keep]]
+module = "noc_router"
+reason = "the hardened block with every module below it, whose logic its own bench and whole sign-off test; the top's draw falls on the partners"
+
+[[coverage.exclude]]
+module = "noc_router"
+reason = "the hardened block, covered by its own bench and whole sign-off"
+
+[[coverage.exclude]]
+module = "rtr_*"
+reason = "modules of the hardened block, covered by its own bench and whole sign-off"
+
+# Partner resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_link_cpu.sync1_q", "u_link_cpu.sync2_q", "u_link_dma.sync1_q", "u_link_dma.sync2_q",
+          "u_link_sdram.sync1_q", "u_link_sdram.sync2_q", "u_link_flash.sync1_q", "u_link_flash.sync2_q",
+          "u_link_bridge.sync1_q", "u_link_bridge.sync2_q"]
+modes  = ["func"]
+reason = "router-domain reset input, asserted asynchronously and released through each link partner's own reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg.sync1_q", "u_cfg.sync2_q"]
+modes  = ["func"]
+reason = "register-port reset input, asserted asynchronously and released through the register-port partner's own reset synchroniser"
