@@ -35,12 +35,17 @@ sdc  = ["strip/constraints/func.sdc"]
 name = "shift"
 sdc  = ["strip/constraints/shift.sdc"]
 
-# Scan, stitched after placement ahead of the router's chains
+# Scan, stitched after placement ahead of the router's chains. The last
+# partner flop of each chain then drives the block's scan input, which the
+# RTL joins to the top's port. The block reads that input only in shift (its
+# own RTL leaves it unread and its whole sign-off proves its netlist with
+# scan_en at 0), so function mode compares it held at 0 on both sides; the
+# project's scan shift check covers the chains.
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "u_router/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the partner flops are swapped to scan flops after the floorplan and stitched ahead of the router's chains after the first placement"
+reason = "the partner flops are swapped to scan flops after the floorplan and stitched ahead of the router's chains after the first placement, which rewires the block's scan inputs"
 
 # The router's modules are the block's, tested by its own bench and sign-off
 [[mutants.keep]]
@@ -71,3 +76,20 @@ from   = ["cfg_rst_n"]
 to     = ["u_cfg.sync1_q", "u_cfg.sync2_q"]
 modes  = ["func"]
 reason = "register-port reset input, asserted asynchronously and released through the register-port partner's own reset synchroniser"
+
+# The block's reset inputs, each released through the block's own reset
+# synchroniser, which the block's whole sign-off lists and checks; at this
+# level the block is a macro, so its pin is no synchroniser's flop
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_router.rst_n"]
+modes  = ["func"]
+reason = "router-domain reset input of the block, asserted asynchronously and released inside the block through its own reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["cfg_rst_n"]
+to     = ["u_router.cfg_rst_n"]
+modes  = ["func"]
+reason = "register-port reset input of the block, asserted asynchronously and released inside the block through its own reset synchroniser"
