@@ -366,14 +366,17 @@ strip-ci-level: strip-signoff-bench strip-signoff-early
 
 strip-signoff:
 	$(MAKE) $(STRIP_HANDOFF)
-	$(MAKE) strip-gds strip-picture
-	$(MAKE) checks-strip
+	$(MAKE) strip-gds strip-final strip-picture
+	$(MAKE) checks-strip STRIP_CHECK_DEF=$(STRIP_BUILD)/flow/6_final.def
 	$(MAKE) signoff/noc_strip.power.toml
 	signoff run $(STRIP_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) strip-flat strip-drop
 
 signoff-strip: signoff-base
 	$(MAKE) strip-signoff
+
+runs/layout_strip.png: $(STRIP_BUILD)/flow/final.png
+	convert $< -resize 1200x -colors 64 PNG8:$@
 
 # Table of the last whole sign-off of each database, generated for runs/
 SUMMARY_RUN ?= Runs of make signoff.

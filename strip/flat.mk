@@ -18,6 +18,9 @@ FLAT_VIEWS           ?= $(STRIP_VIEWS)
 FLAT_LIMITS          ?= signoff/noc_strip.limits.toml
 FLAT_JOBS            ?= 8
 
+# Band misses that stand listed, with their cause, as strip-flat: rows
+FLAT_PENDING         ?= signoff/pending
+
 # FLAT_DEVELOPMENT=1 times a top without its sign-off parasitics, where
 # they are absent, and says so in the tables
 FLAT_DEVELOPMENT     ?=
@@ -86,7 +89,8 @@ strip-flat:
 	$(foreach mode,$(FLAT_MODES),$(PYTHON_EXE) strip/scripts/flat_table.py uncertainty $(FLAT_LIMITS) $(mode) \
 	  > $(FLAT_OUT)/uncertainty_$(mode).tcl &&) true
 	$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) flat-sessions; \
-	$(PYTHON_EXE) strip/scripts/flat_table.py judge $(FLAT_OUT) $(if $(FLAT_DEVELOPMENT),--development)
+	$(PYTHON_EXE) strip/scripts/flat_table.py judge $(FLAT_OUT) $(if $(FLAT_DEVELOPMENT),--development) \
+	  --pending $(FLAT_PENDING)
 
 # ============================================================================
 # Drop of both levels at the router's feed points

@@ -38,7 +38,7 @@ $(STRIP_STAMPS)/floorplan.sha: $(STRIP_NETLIST) $(STRIP_HANDOFF)
 $(STRIP_STAMPS)/pins.sha:      STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/pins.tcl strip/flow/pin_slots.tcl
 $(STRIP_STAMPS)/scan.sha:      STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/scan.tcl
 $(STRIP_STAMPS)/pdn.sha:       STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/pdn.tcl $(STRIP_BLOCK_DEF)
-$(STRIP_STAMPS)/place.sha:     STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/place.tcl strip/flow/pin_slots.tcl \
+$(STRIP_STAMPS)/place.sha:     STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/place.tcl strip/flow/pin_slots.tcl strip/flow/heavy_pins.tcl \
                                 strip/flow/scan_stitch.tcl strip/flow/route_figures.tcl $(STRIP_SDC_FUNC)
 $(STRIP_STAMPS)/cts.sha:       STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/cts.tcl strip/flow/clock_target.tcl \
                                 $(STRIP_SDC_FUNC)

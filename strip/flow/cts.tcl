@@ -57,7 +57,7 @@ proc partner_branch {clock} {
   return $others
 }
 
-# Where the tree builder misses its aim by more than half the limit, buffers
+# Where the tree builder misses its aim by more than the tolerance, buffers
 # go on the block pin's branch when the partners are late, and on the
 # partners' branch when they are early, one at a time.
 set adjustments 0
@@ -66,7 +66,7 @@ foreach clock {clk cfg_clk} {
   for {set round 0} {$round < 40} {incr round} {
     set row [lsearch -index 0 -inline [clock_balance slow] $clock]
     set gap [expr {[lindex $row 7] - $balance_aim($clock)}]
-    if {abs($gap) <= $balance_limit / 2} {
+    if {abs($gap) <= $balance_tolerance} {
       break
     }
     global_route -start_incremental

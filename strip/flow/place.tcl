@@ -137,6 +137,9 @@ foreach port $test_ports {
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
+# Strong drivers at the block's heavily loaded inputs
+source $flow_dir/heavy_pins.tcl
+
 # Legalisation
 detailed_placement
 optimize_mirroring

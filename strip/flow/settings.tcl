@@ -165,14 +165,24 @@ set cluster_size          8
 set max_skew              0.15
 set balance_limit         0.1
 
-# The tree is balanced on global routes, and extraction then reads the clk
-# partners about 60 ps earlier at the slow corner (-16 ps at the tree, -79 ps
-# extracted), so clk is aimed 50 ps late.
+# The tree is balanced on global routes against the views, one buffer of
+# about 56 ps at the slow corner at a time, until the partner mean lies
+# within the tolerance of the aim. Timed flat on sign-off's extraction of
+# both levels, the partners came 44 ps earlier against the block's port
+# registers than the global routes gave (-87 ps on global routes, -130.6 ps
+# flat), so clk is aimed 44 ps late. A tolerance of 30 ps, wider than half a
+# buffer, always leaves a buffer count that meets it.
 array set balance_aim {
-  clk      0.05
+  clk      0.044
   cfg_clk  0.0
 }
+set balance_tolerance     0.03
 set balance_buffer        sg13g2_buf_4
+
+# Block inputs whose view capacitance is mostly the block's own wire get a
+# strong driver beside the pin (heavy_pins.tcl)
+set heavy_pin_cap         0.1
+set heavy_pin_buffer      sg13g2_buf_8
 
 # Repair
 # No SRAM faces the partners, so hold is repaired to half the block's margin.
@@ -189,8 +199,11 @@ set repair_corners        {slow fast}
 
 # Metal2 is eased against the block's 0.45, because the block's pin windows
 # take the partners' wires, hold cells and diodes. With 0.45 two Metal2 edges
-# at the CPU window overflowed, and with 0.30 one at the flash window.
-set route_adjustments     {Metal2 0.20 Metal3 0.45 Metal4 0.10 Metal5 0.15}
+# at the CPU window overflowed, and with 0.30 one at the flash window. The
+# south window's horizontal tracks are the strip's tightest, and with Metal3
+# at 0.45 two Metal5 edges there stayed two tracks over at the final global
+# route once the bridge inputs had their strong drivers, so Metal3 is 0.40.
+set route_adjustments     {Metal2 0.20 Metal3 0.40 Metal4 0.10 Metal5 0.15}
 set congestion_iterations 100
 set critical_nets         0
 set route_setup_limit     -0.1

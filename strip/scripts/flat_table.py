@@ -109,8 +109,45 @@ def rst_table(header, rows):
     return lines
 
 
-def judge(folder, development):
+class Listed:
+    """Rows of the pending file keyed strip-flat:INTERFACE/CHECK/MODE/CORNER
+    (* allowed in each field): band misses that stand as listed misses. A
+    row that matches no miss of the run is itself a failure."""
+
+    PREFIX = "strip-flat:"
+
+    def __init__(self, path):
+        self.rows = []
+        if path is None:
+            return
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            text = line.strip()
+            if not text.startswith(self.PREFIX):
+                continue
+            parts = text.split(None, 1)
+            if len(parts) < 2:
+                sys.exit(f"FAIL {path}:{number}: a listed miss without its reason")
+            key = parts[0][len(self.PREFIX):]
+            if len(key.split("/")) != 4:
+                sys.exit(f"FAIL {path}:{number}: key {parts[0]} is not INTERFACE/CHECK/MODE/CORNER")
+            self.rows.append([key, parts[1], 0])
+
+    def match(self, item):
+        for row in self.rows:
+            if all(fnmatch.fnmatchcase(field, pattern)
+                   for field, pattern in zip(item.split("/"), row[0].split("/"))):
+                row[2] += 1
+                return row[0]
+        return None
+
+    def unused(self):
+        return [row[0] for row in self.rows if row[2] == 0]
+
+
+def judge(folder, development, pending=None):
     failures = []
+    misses = []
+    listed = Listed(pending)
     sessions = {}
     for mode in MODES:
         for corner in CORNERS:
@@ -172,11 +209,18 @@ def judge(folder, development):
                             verdict = "FAIL"
                     difference = (pair[0]["slack"] - pair[1]["slack"]) * 1000.0
                     if not BAND_LOW_PS <= difference <= BAND_HIGH_PS:
-                        failures.append(f"{mode} {corner} {interface} {check}: Liberty "
-                                        f"{pair[0]['slack']:+.3f} ns, flat {pair[1]['slack']:+.3f} ns, "
-                                        f"difference {difference:+.1f} ps outside "
-                                        f"[{BAND_LOW_PS:+.0f}, {BAND_HIGH_PS:+.0f}] ps")
-                        verdict = "FAIL"
+                        message = (f"{mode} {corner} {interface} {check}: Liberty "
+                                   f"{pair[0]['slack']:+.3f} ns, flat {pair[1]['slack']:+.3f} ns, "
+                                   f"difference {difference:+.1f} ps outside "
+                                   f"[{BAND_LOW_PS:+.0f}, {BAND_HIGH_PS:+.0f}] ps")
+                        row_listed = listed.match(f"{interface}/{check}/{mode}/{corner}")
+                        if row_listed is None:
+                            failures.append(message)
+                            verdict = "FAIL"
+                        else:
+                            misses.append(f"{message} (listed: {row_listed})")
+                            if verdict == "pass":
+                                verdict = "miss"
                     row += [f"{pair[0]['slack']:+.3f}", f"{pair[1]['slack']:+.3f}", f"{difference:+.1f}"]
                 rows.append(row + [verdict])
             text.append(f"Interface slack in mode {mode} at {corner}, Liberty view against flat, in ns "
@@ -230,9 +274,12 @@ def judge(folder, development):
     if development:
         heading.append("Development run: sessions without the top's parasitics are accepted.")
     text = heading + [""] + text
-    verdict = "FAIL" if failures else "PASS"
+    failures += [f"listed miss strip-flat:{key} matches no miss of this run: remove its row"
+                 for key in listed.unused()]
+    verdict = "FAIL" if failures else ("OPEN" if misses else "PASS")
+    text += [f"MISS {miss}" for miss in misses]
     text += [f"FAIL {failure}" for failure in failures]
-    text.append(f"flat timing {verdict}: {len(failures)} failures")
+    text.append(f"flat timing {verdict}: {len(failures)} failures, {len(misses)} listed misses")
     (folder / "flat_timing.txt").write_text("\n".join(text) + "\n")
     print("\n".join(text))
     return 1 if failures else 0
@@ -248,11 +295,13 @@ def main():
     second.add_argument("folder", type=Path)
     second.add_argument("--development", action="store_true",
                         help="accept sessions without the top's parasitics")
+    second.add_argument("--pending", type=Path,
+                        help="pending file whose strip-flat: rows list band misses")
     arguments = parser.parse_args()
     if arguments.command == "uncertainty":
         uncertainty(arguments.limits, arguments.mode)
         return 0
-    return judge(arguments.folder, arguments.development)
+    return judge(arguments.folder, arguments.development, arguments.pending)
 
 
 if __name__ == "__main__":
