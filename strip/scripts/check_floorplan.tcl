@@ -257,10 +257,11 @@ proc rank_correlation {a b} {
 }
 
 # The flop behind a top pin: the load of an input, the driver of an output,
-# through port buffers and delay cells
+# through port buffers, hold buffers and delay cells (up to 16, since the
+# inputs' hold budget at the fast corner takes as many as five)
 proc flop_behind {bterm} {
   set net [$bterm getNet]
-  for {set step 0} {$step < 6 && $net ne "NULL"} {incr step} {
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
     set next "NULL"
     foreach iterm [$net getITerms] {
       set other [$iterm getInst]
