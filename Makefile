@@ -378,6 +378,20 @@ signoff-strip: signoff-base
 runs/layout_strip.png: $(STRIP_BUILD)/flow/final.png
 	convert $< -resize 1200x -colors 64 PNG8:$@
 
+# The top's pins straight outside the block's pins, placed for the
+# comparison of the south window's congestion (review row I1)
+STRIP_STRAIGHT := build/noc_strip_straight/flow
+.PHONY: strip-compare
+strip-compare: runs/strip_congestion_partner.png runs/strip_congestion_straight.png
+
+runs/strip_congestion_partner.png: FORCE
+	$(MAKE) $(STRIP_BUILD)/flow/congestion_south.png
+	convert $(STRIP_BUILD)/flow/congestion_south.png -colors 64 PNG8:$@
+
+runs/strip_congestion_straight.png: FORCE
+	$(MAKE) $(STRIP_STRAIGHT)/congestion_south.png STRIP_FLOW_OUT=$(STRIP_STRAIGHT) STRIP_PIN_ORDER=straight
+	convert $(STRIP_STRAIGHT)/congestion_south.png -colors 64 PNG8:$@
+
 # Table of the last whole sign-off of each database, generated for runs/
 SUMMARY_RUN ?= Runs of make signoff.
 

@@ -425,3 +425,85 @@ Row S2 of section 2 is closed by this revision: the eight-flit burst of the
 ``review`` on the revision). It stays open for the base, its late changes,
 the derivative, the grade and the power recovery revision, which keep the
 slack from becoming head.
+
+11 Review of the integration trial
+==================================
+
+The plan of the trial top level ``noc_strip`` was reviewed against the
+requirements, the plan, the integration notes and the base's hand-off
+views. The four findings below were taken into the specification (section
+15) before the strip's RTL was written, and the views' generator was
+corrected for rows I2 and I4 before the strip's recorded run. Runs are those
+of the run table.
+
+.. table:: Findings on the integration trial
+
+   ====  ==========================================  ========  ==========================================  ==================================
+   row   failing case                                severity  fix                                         covered by
+   ====  ==========================================  ========  ==========================================  ==================================
+   I1    The SDRAM and flash pins of the block       high      The top's pins lie along each band in the   global route at placement (run
+         share a window of about 196 um between its            order of their partner registers, on the    79): pins along the bands 0
+         south SRAMs. With the top's pins straight             block's side, so only the block-side nets   overflow markers, the window's
+         outside the block's pins, about 243 of                converge on each window (specification,     tightest area 76%; pins straight
+         their 320 partner flops lie beside the                section 15.5). The outline stays at about   outside 246 markers, 207 at the
+         window, each with two nets through the                5.2 mm2 with bands of about 50 um.          window, tightest 135%; floorplan
+         window's sides: about 243 a side against                                                          check items pin sides and pin
+         238 horizontal tracks of a 50 um band.                                                            order, each seen failing
+   I2    The integration notes' insertion delay      high      The target is the mean arrival of the 808   flat clock table of the strip (run
+         (2.438, 1.532, 1.029 ns; 0.436 ns on                  port registers on clk and 67 on cfg_clk     81): partners against port
+         cfg_clk) is sign-off's mean over all                  from the block's clock pins, measured flat  registers -0.1, -12.3, -14.7 ps on
+         registers from the input of the driver                on the routed block at each corner. The     clk and -8.6, -9.3, -10.1 ps on
+         that the block's constraints put on its               views carry it as the clock pins' clock-    cfg_clk at slow, typical and fast,
+         clock pin. The port registers lie 0.367 ns            tree path tables (2.415, 1.529, 1.032 ns    limit 100 ps
+         from the cfg_clk pin, and the views                   on clk; 0.367, 0.236, 0.162 ns on cfg_clk,
+         carried only the latest register path and             at a sharp edge), and the top balances its
+         the SRAM taps on clk, so partners balanced            partners to it (section 15.3).
+         to either sit 70 to 150 ps late.
+   I3    Every kit flop has a reset pin, so the      medium    Each partner synchroniser is bypassed by    scan shift through all eight
+         partners' synchroniser flops become scan              its reset pin in scan_mode, as the block's  chains with the block's routed
+         flops on chains 0 to 7. In shift the                  are, and no chain ends on a synchroniser's  netlist (checks of run 80), which
+         tester holds rst_n high and the                       first stage (section 15.1).                 fails on 7 chains with the bypass
+         synchronisers carry shift data, so a 0                                                            taken out; partner reset bench;
+         reaching a second stage clears that                                                               strip bench run scan
+         partner's valid and credit registers in
+         mid-shift and the flush of chains 0 to 6
+         fails.
+   I4    The views came from the router's own        medium    The base's views are written from sign-     Liberty against flat table of
+         extractor, which finds 4.7% more wire                 off's own extraction of the base, its SPEF  every interface, corner and mode
+         capacitance than sign-off's, so a flat run            of each corner, which the hand-off folder   (run 81): all within the band but
+         on the hand-off parasitics agrees with the            now carries, and the flat run reads each    bridge_rx setup at slow, a listed
+         views by construction, while one on sign-             level's sign-off SPEF (section 15.7).       miss (see below); views from the
+         off's parasitics reads their clock-to-                                                            old extraction outside it by up to
+         output long and their hold optimistic at                                                          141 ps (run 78)
+         the partners.
+   ====  ==========================================  ========  ==========================================  ==================================
+
+Also found by the trial itself, each with its record in the run record
+*Integration trial noc_strip*:
+
+- The sign-off timer drops the coupling capacitance of the boundary nets
+  when the block's SPEF is read under its instance path, which made the
+  flat run 60 to 90 ps optimistic on weakly driven block outputs. The flat
+  script reads it with coupling kept (run 79).
+- The block's four ``bridge_rx_conn`` inputs carry 0.22 to 0.31 pF of the
+  block's own wire ahead of its first buffer. The view lumps that load at
+  the pin, and flat timing sees the wire's resistance shield part of it
+  from the top's driver, so the view's setup slack lies 56 ps below flat at
+  the slow corner, 6 ps past the band, and its hold on those pins up to
+  55 ps above flat (the interface's worst hold is another pin). Re-tabling
+  the views' output arcs on a finer load index changed no arc by more than
+  4.2 ps, and a drive-8 buffer at each pin brought the typical and fast
+  corners into the band but not the slow one. A buffer at each pin inside
+  the block would close it; the miss is listed (``signoff/pending``) and
+  the integration notes give the rule.
+- The 808 port registers of ``clk`` include the first and last register of
+  each scan chain: without the scan pins there are 800.
+- The router's antenna check starts a block pin's antenna at the pin's
+  layer, so a long Metal3 run to a block input passed in the flow and
+  failed sign-off's check (ratio 306, run 77). The flow now checks the
+  routed top by sign-off's reading and buffers each failing net beside the
+  block's pin. The block's abstract carries its pins' antenna areas, which
+  a check of the views compares with the routed nets.
+- The layout's chains drive the block's scan inputs, which the RTL joins to
+  the top's ports, so sign-off compares them held at 0 in function mode,
+  where the block does not read them.

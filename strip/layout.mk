@@ -181,7 +181,7 @@ $(STRIP_FLOW_OUT)/reports/timing_modes.rpt: $(STRIP_FLOW_OUT)/6_final.odb strip/
 
 # strip_picture DEF, KIND, IMAGE
 define strip_picture
-	@$(STRIP_ENV) DEF=$(1) PICTURE_KIND=$(2) IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
+	@$(STRIP_ENV) DEF=$(1) PICTURE_KIND=$(2) IMAGE=$(3) $(4) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui strip/flow/picture.tcl > $(STRIP_LOGS)/picture_$(2).log 2>&1 \
 	  || { tail -n 30 $(STRIP_LOGS)/picture_$(2).log; exit 1; }
 	@test -s $(3)
@@ -195,6 +195,11 @@ $(STRIP_FLOW_OUT)/congestion.png: $(STRIP_FLOW_OUT)/4_cts.def strip/flow/picture
 
 $(STRIP_FLOW_OUT)/final.png: $(STRIP_FLOW_OUT)/6_final.def strip/flow/picture.tcl
 	$(call strip_picture,$<,routed,$@)
+
+# Congestion of the placed strip around the south window
+STRIP_SOUTH_AREA := 1300 0 2750 140
+$(STRIP_FLOW_OUT)/congestion_south.png: $(STRIP_FLOW_OUT)/3_place.def strip/flow/picture.tcl
+	$(call strip_picture,$<,congestion,$@,PICTURE_AREA="$(STRIP_SOUTH_AREA)" PICTURE_WIDTH=1200)
 
 # ----------------------------------------------------------------------------
 # Feed points of the strip's TopMetal2 straps, from the routed database
