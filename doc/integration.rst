@@ -126,13 +126,39 @@ remaining part of the period in its own logic and wiring.
 traffic crosses no clock domain. ``cfg_clk`` (50 MHz) is asynchronous to it.
 Both enter on the west edge. In scan shift both run at 25 MHz.
 
-The top level balances the clock of each partner's port registers against the
-block's insertion delay, the mean arrival at the block's registers from its
-clock pin. The port skew is the spread of that arrival over the 808
-flit-port registers of ``clk`` and the 67 register-port registers of
-``cfg_clk``. Both are given below for each corner, from the whole sign-off of
-each database (runs/signoff.csv). Shift mode uses the same tree and has the
-same figures.
+The top level balances the clock of each partner's port registers against
+the mean arrival of the block's port registers, measured from the block's
+clock pin: the 808 registers on the paths of the ``clk`` ports with a
+budget (the flit ports and the scan ports of chains 0 to 6) and the 67 of the
+register port on ``cfg_clk``. The hand-off views carry that arrival as the
+clock-tree path tables of their ``clk`` and ``cfg_clk`` pins, by input
+transition, so the top's tree builder balances to it (section 13). The
+target is given below for a sharp edge at the pin, beside sign-off's
+insertion delay, which is the mean over all registers counted from the input
+of the driver that the block's constraints put on the clock pin, and which
+is no target for the partners.
+
+.. table:: Port-register arrival from the clock pin, base, in ns
+
+   ================  ==============  ==============  ==============  ==============
+   corner            ``clk`` port    ``clk``         ``cfg_clk``     ``cfg_clk``
+                     registers,      insertion,      port            insertion,
+                     from the pin    sign-off        registers       sign-off
+   ================  ==============  ==============  ==============  ==============
+   slow              2.415           2.438           0.367           0.436
+   typical           1.529           1.532           0.236           0.272
+   fast              1.032           1.029           0.162           0.182
+   ================  ==============  ==============  ==============  ==============
+
+The port-register figures come from the views of the base, each corner in a
+session of its own on sign-off's parasitics of run 75
+(``build/noc_router/views/noc_router_CORNER.clocks``); the insertion delay is
+sign-off's (runs/signoff.csv), which those sessions reproduce to 0.5 ps.
+
+The port skew is the spread of the port registers' arrival. Insertion and
+skew are given below for each corner, from the whole sign-off of each
+database (runs/signoff.csv). Shift mode uses the same tree and has the same
+figures.
 
 .. table:: Clock insertion delay and port skew in ns
 
@@ -211,10 +237,12 @@ both late changes, ``build/noc_router_c8/handoff/noc_router`` the
 eight-connection derivative (section 9),
 ``build/noc_router_f150/handoff/noc_router`` the 150 MHz grade (section 10)
 and ``build/noc_router_lp/handoff/noc_router`` the power recovery revision
-(section 11). The metal change's views come from
-its own extraction with the technology LEF's via resistance and the cell
-Liberty that sign-off reads, as the derivative's do. Each folder holds the
-files below.
+(section 11). Each database's views are written from its own whole
+sign-off's extraction, the SPEF of each corner, with the cell Liberty that
+sign-off reads, one corner in a session of its own and from the functional
+constraints without their driving cells. The make rule refuses a sign-off
+run that did not read the database's routed DEF. Each folder holds the files
+below.
 
 .. table:: Hand-off files of one database
 
@@ -222,20 +250,25 @@ files below.
    file                                      content
    ========================================  ==================================================
    ``noc_router.gds``                        layout, with the SRAM layouts merged
-   ``noc_router.lef``                        abstract, with outline, pins and obstructions
+   ``noc_router.lef``                        abstract, with outline, pins, obstructions and
+                                             the pins' antenna areas
    ``noc_router_slow_1p08V_125C.lib``        timing view at the slow corner
    ``noc_router_typ_1p20V_25C.lib``          timing view at the typical corner
    ``noc_router_fast_1p32V_m40C.lib``        timing view at the fast corner
    ``noc_router.v``                          routed netlist
-   ``noc_router_CORNER.spef``                parasitics extracted at the corner's RC, one file
-                                             for each of the three corners above
+   ``noc_router_CORNER.spef``                sign-off's parasitics at the corner's RC, one
+                                             file for each of the three corners above
    ``sha256sums.txt``                        checksums of the files above
    ``func.sdc``, ``shift.sdc``               constraints of the functional and scan-shift modes
    ========================================  ==================================================
 
-Each corner's timing view and SPEF come from parasitics extracted at that
-corner's RC, as sign-off extracts them. Sign-off timed setup and hold at all
-three corners, which are given below.
+Each corner's timing view is written from the SPEF beside it, which is
+sign-off's own extraction at that corner's RC, so a top that times the block
+flat reads the parasitics that the views were written from. The clock pins'
+clock-tree path tables give the port registers' mean arrival (section 4).
+The abstract's pins carry the gate and diffusion antenna areas of their nets
+inside the block, which a check of the views compares with the routed nets.
+Sign-off timed setup and hold at all three corners, which are given below.
 
 .. table:: Corners of the hand-off views
 
@@ -515,3 +548,79 @@ top level's clock plan takes the insertion and skew above. The block's
 timing views were written one corner a session, and no top-level session
 has read them. Neither late change is applied to the revision, and design
 review row S2 is closed only in it.
+
+13 Integration trial
+====================
+
+``noc_strip`` is a trial top level that reads the base's hand-off views as
+a chip would (specification, section 15). It holds the released base as a
+hardened block and the pin registers of its partners, one register on each
+flit bit, valid and credit wire and each register-port pin, in bands of
+about 50 um north, south and west of the block: 4,097.28 by 1,281.42 um,
+5.25 mm2. Its recorded whole sign-off passed with the block's Liberty views
+(run 81, runs/signoff.csv), and a flat run of the strip with the block's
+routed netlist compared the views with flat timing (run record
+*Integration trial noc_strip*). The rules below are what the trial did and
+what a chip must do.
+
+- **Partner registers and their resets.** A partner with registers at the
+  top's pins adds a cycle each way, so a sender there keeps K = 9 credits
+  back from best effort and shapes guaranteed bursts to at most 23 flits
+  (section 3: 4 plus its own cycles). The idle latency at such pins is
+  the block's plus 2 cycles (9 in the workload). Valid, credit and
+  handshake registers reset through a synchroniser of the partner's own,
+  which ``scan_mode`` must bypass with its reset pin, as the block's are:
+  otherwise the synchroniser's flops, which are on the chains, clear the
+  partner registers in mid-shift.
+- **Clock.** Balance the partners to the clock-tree path tables of the
+  views' clock pins, the port registers' mean arrival from the pin
+  (section 4), not to the insertion delay, and check the result flat: the
+  trial's flat run put the ``clk`` partners -0.1, -12.3 and -14.7 ps and
+  the ``cfg_clk`` partner -8.6, -9.3 and -10.1 ps from the port registers
+  at the slow, typical and fast corners. On global routes the partners
+  read 44 ps later against the port registers than on sign-off's
+  extraction, so the trial's tree was aimed 44 ps late there.
+- **Pins.** Put the top's pins along each partner band in the order of the
+  partner registers, on the block's side, so that only the block-side nets
+  converge on each pin window. The SDRAM and flash pins share a window of
+  about 196 um between the south SRAMs; with the top's pins straight
+  outside the block's pins the trial's global route overflowed there (162
+  markers, 134% at the tightest), and along the bands it had none (76%).
+  No signal pin needs the east edge.
+- **Grid.** The trial's TopMetal2 straps run the whole width at the feed
+  model of section 2, one a net every 100 um, ``VDD`` 25 um north of the
+  block's core edge, each joined by a via array to every TopMetal1 strap of
+  its net that it crosses, plus a pair in each long band and the bands'
+  own straps, fed at both ends. The top's drop was 5.84 mV on ``VDD`` and
+  5.77 mV on ``VSS``, which with the block's 0.65 and 0.75 mV is 6.5 mV a
+  rail against 36 mV.
+- **Antenna.** The abstract's pins carry the gate and diffusion areas of
+  their nets inside the block, so a top's antenna check sees them. The
+  router's own check starts a block pin's antenna at the pin's layer and
+  missed a long Metal3 run to a block input that sign-off's check failed
+  (ratio 306): check the routed top by sign-off's reading and buffer a
+  failing net beside the block's pin.
+- **Heavily loaded inputs.** ``bridge_rx_conn[0]`` to ``[3]`` carry 0.22 to
+  0.31 pF, most of it 1.2 mm of the block's own wire before its first
+  buffer. The views lump that at the pin, so the top's driver reads about
+  60 ps slower by the view than flat at the slow corner: setup by the view
+  is pessimistic by up to 56 ps and hold on those pins optimistic by up to
+  55 ps with a drive-2 driver. Drive them with a drive-8 buffer beside the
+  pin (typical and fast then agree within 34 ps), keep 60 ps of hold margin
+  on them or time them flat. A later revision of the block would buffer
+  them at the pin.
+- **Scan.** The trial put its partner flops on the block's chains, ahead
+  of each chain's first block flop, links on chains 0 to 6 and the
+  register partner on chain 7, so a tester sees eight chains of 1,329 to
+  1,331 flops and one of 155.
+- **Flat timing.** A top that times the block flat reads the hand-off
+  netlist and SPEFs, the block's under its instance path and after the
+  top's own, with the block's coupling capacitance kept: without it the
+  trial's boundary net of ``dma_rx_credit`` lost 0.015 pF of its 0.053 pF
+  inside the block, and weakly driven block outputs read 60 to 90 ps
+  early. The block's exceptions go under its instance path.
+
+The trial corrected these notes: the clock target of section 4 (the port
+registers' arrival from the pin, which the views now carry), the views and
+SPEFs of section 7 (now from sign-off's extraction), the antenna areas of
+the abstract, and the rules for heavily loaded inputs above.
