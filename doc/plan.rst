@@ -1644,3 +1644,40 @@ accepted when no interface's Liberty slack lies more than 10 ps above its
 flat slack or more than 50 ps below it, at every corner and in both modes.
 A difference outside that band is a finding with its cause, and the views'
 generator is corrected.
+
+15.8 Results
+------------
+
+The recorded whole sign-off of the strip passed (run 81, run record
+*Integration trial noc_strip*), after the base's own whole run on the same
+GDS and RTL (run 75). The figures below come from those runs and the flat
+run of the same command.
+
+.. table:: Results of the trial
+
+   =========================================  ==========================================
+   figure                                     value
+   =========================================  ==========================================
+   die                                        4,097.28 x 1,281.42 um, 5.25 mm2
+   bands north / south / west                 49.14 / 49.14 / 50.40 um
+   cells, synthesized / placed                899 / 4,236
+   setup, function, slow / typ / fast         +1.668, +2.486, +2.847 ns
+   hold, function, slow / typ / fast          +0.260, +0.144, +0.073 ns
+   output payload, idle latency               8,533 Mbit/s, 9 cycles
+   workload power, typical                    124.05 mW with the block's 113.11 mW
+   drop, top / top and block, ``VDD``         5.84 / 6.49 mV
+   drop, top / top and block, ``VSS``         5.77 / 6.53 mV
+   ``clk`` partners less port registers,      -0.1, -12.3, -14.7 ps
+   slow / typ / fast, flat
+   ``cfg_clk`` partners less port registers   -8.6, -9.3, -10.1 ps
+   views against flat, every interface        within the band but ``bridge_rx`` setup
+                                              at slow, -56.1 ps (listed)
+   =========================================  ==========================================
+
+The views' band holds on every interface but one. The four
+``bridge_rx_conn`` inputs of the block reach its first buffer over 1.2 mm
+of wire, whose load the view lumps at the pin, so at the slow corner the
+view's setup slack lies 6 ps past the band's 50 ps; the miss stands listed
+with its cause, and the integration notes (section 13) give the rule for
+those pins. A revision of the block that buffers them at the pin would
+close it.

@@ -494,3 +494,47 @@ sessions read +0.778, +2.286 and +2.748 ns of setup and +0.145, +0.079 and
 +0.037 ns of hold at the slow, typical and fast corners (run 72, commit
 11bc04c, 8 threads), against sign-off's +0.981 ns setup at slow
 and +0.072 ns hold at fast. No top-level session has read these views.
+
+15 Views of the base from sign-off's extraction
+===============================================
+
+The integration trial (run record *Integration trial noc_strip*) showed
+that views written from the router's own extraction, which finds 4.7% more
+wire capacitance than sign-off's, read the block's clock-to-output long
+and its hold optimistic against flat timing on sign-off's parasitics, and
+that the clock pins' clock-tree paths (the latest register path and the
+SRAM taps) were no target for the partners' clock. The views are now made
+as follows, by the same make rules for every database:
+
+- Each corner's Liberty view is written in a session of its own from the
+  SPEF of that corner in the database's whole sign-off (for the base,
+  ``build/signoff/noc_router/parasitics``), with the cell Liberty that
+  sign-off reads and the functional constraints without their driving
+  cells. The hand-off folder carries those SPEFs in place of the router's
+  own. The rule refuses a sign-off run whose inputs do not hold the
+  database's routed DEF, and stamps the SPEFs without their date line, so
+  a repeated sign-off with the same extraction leaves the views as they
+  are.
+- After the view is written, the clock-tree path tables of its ``clk`` and
+  ``cfg_clk`` pins are replaced, maximum and minimum alike, by the mean
+  arrival of the port registers from the pin, rise and fall apart, at each
+  input transition of the table's index (808 registers on ``clk`` and 67 on
+  ``cfg_clk`` for the base; the counts are read from the database's
+  sign-off report and checked). A report beside each view
+  (``noc_router_CORNER.clocks``) gives those tables and sign-off's insertion
+  delay, which the session reproduces to 0.5 ps.
+- The abstract is written from the routed database as before; a check
+  compares its pins' antenna areas with the cells on their nets in the
+  routed DEF (``noc_router.antenna``).
+
+For the base, against the views of release 1.5, clock-to-output is 45 to
+65 ps shorter at the slow corner, 24 to 38 ps at typical and 13 to 22 ps at
+fast; setup and hold arcs move by up to 34 ps in the same direction; the
+clock-tree paths of ``clk`` at a sharp edge are 2.420 and 2.409 ns (rise,
+fall) at slow, against a maximum of 2.516 ns and a minimum of 1.403 ns
+before; the LEF is byte for byte the same. The view sessions read +0.635,
++2.031 and +2.659 ns of setup and +0.241, +0.159 and +0.086 ns of hold at
+the slow, typical and fast corners on sign-off's parasitics of run 75. The
+routed netlist, DEF and GDS are unchanged (8a283f44c56c, 570a644ff154).
+The other databases' views take the same method at their next hand-off
+build from their own sign-off runs.
