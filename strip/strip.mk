@@ -15,6 +15,7 @@ STRIP_CONFIG     := signoff/noc_strip.toml
 -include strip/layout.mk
 -include strip/flat.mk
 -include strip/tests.mk
+-include strip/bench.mk
 
 # The layout and sign-off read the block's hand-off folder, whose list of
 # checksums the base's hand-off rule writes after the base's whole sign-off
