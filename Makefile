@@ -406,4 +406,5 @@ signoff-summary:
 	  build/signoff/noc_router_f150/report.json:$(F150_BUILD)/flow/6_final.def \
 	  build/signoff/noc_router_lp/report.json:$(LP_BUILD)/flow/6_final.def \
 	  build/signoff/noc_router_ts/report.json:$(TS_BUILD)/flow/6_final.def \
+	  build/signoff/noc_strip/report.json:$(STRIP_BUILD)/flow/6_final.def \
 	  --title "Sign-off figures of each database" --run "$(SUMMARY_RUN)" --output runs/signoff-summary.rst
