@@ -10,7 +10,9 @@ noc_router release notes
 ``noc_router`` is released as a set of routed databases for the top level:
 the base, its late changes, the eight-connection derivative, the 150 MHz
 speed grade, the power recovery revision and the revision with deadlines
-from arrival. A release is one commit. A fresh clone of it with an empty
+from arrival, and from release 1.6 with the integration trial
+``noc_strip``, a top level that reads the base's views. A release is one
+commit. A fresh clone of it with an empty
 build folder is rebuilt and signed off by ``make signoff
 SIGNOFF_FLAGS=--release THREADS=8`` (from release 1.5 ``make -j2 signoff
 SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=7``), under whose release bars
@@ -20,7 +22,84 @@ of their routed netlists shows. Releases are listed newest first, and the run
 numbers are those of the run table (`Runs of noc_router
 <../runs/README.rst>`__).
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 is commit 8dddd73. It adds the integration trial ``noc_strip``
+(specification, section 15) and keeps the eight databases of release 1.5
+as they were; the base's hand-off views are now written from sign-off's
+own extraction, with the port registers' clock arrival in their clock
+pins. A fresh clone of it, with an empty build folder and beside the locked
+limits and testbench, was rebuilt and signed off by ``make -j2 signoff
+SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=7`` in 93 minutes: the eight
+databases and the strip to GDS, the project's checks of each, the base's
+views, and the whole sign-off of each configuration with the release bars,
+then the strip's flat timing and drop sum. All nine configurations gave
+SIGNOFF PASS with nothing open, and the lock check and the record check
+passed in each. The routed netlists of the eight databases were identical
+to their releases' (8a283f44c56c, c633be38d747, 4786505d0a57,
+0f790274bfa8, 24524838af33, 39726ef6f383, d256f1a53850, 746dd5b5f82a),
+and the strip's to its recorded run's (6f14441dcc99). ``make handoff``
+then built the views of all seven hand-off databases in the same clone by
+the new method (runs 83 and 84, run record `Release 1.6
+<../runs/release-1.6.rst>`__, figures in `Sign-off figures of release 1.6
+<../runs/release-1.6-summary.rst>`__).
+
+The strip's targets are its limits: the base's clocks, budgets, crossing
+bound, drop and signal layers at the top's pins, at most 2,000 cells of
+its own, a die of at most 5.6 mm2, at least 8,500 Mbit/s and an idle
+latency of at most 10 cycles at its pins, and the acceptance of the views
+against flat timing (specification, section 15).
+
+.. table:: Release 1.6, the integration trial
+
+   =========================================  ==========================================
+   figure                                     value
+   =========================================  ==========================================
+   func setup, slow / typical / fast          +1.668 / +2.486 / +2.847 ns
+   func hold, slow / typical / fast           +0.260 / +0.144 / +0.073 ns
+   shift setup, slow                          +4.281 ns
+   cells, synthesized / placed                899 / 4,236
+   die                                        5.25 mm2 (4,097.28 x 1,281.42 um)
+   output payload, idle latency               8,533 Mbit/s, 9 cycles
+   workload power, typical                    124.05 mW, the block's 113.11 mW in it
+   drop of both levels, VDD / VSS             6.491 / 6.525 mV (limit 36 mV)
+   partner clock less port registers,         -0.1 / -12.3 / -14.7 ps
+   ``clk``, slow / typical / fast
+   views against flat timing                  within the band on every interface but
+                                              ``bridge_rx`` setup at slow (-56.1 ps)
+   routed netlist, SHA-256                    6f14441dcc99
+   =========================================  ==========================================
+
+Closed in release 1.6: the integration trial. No top level had read the
+hand-off views before; the strip reads the base's, with its partners'
+registers in bands around the block, its pins along the bands, a TopMetal2
+grid at the feed model, its clock balanced to the block's port registers,
+and its own bench, checks and whole sign-off, and its flat timing compares
+the views with the block's routed netlist and sign-off's parasitics. The
+trial corrected the integration notes' clock target, the views' parasitics
+(now sign-off's) and clock-tree paths, and added rules for partner resets
+in scan mode, pin order, antenna and the heavily loaded bridge inputs
+(integration notes, sections 4, 7 and 13). Design review rows I1 to I4 are
+in, each with the run or test that covers it.
+
+Open in release 1.6, besides what section 4.2 and the README list:
+
+- The base's view reads ``bridge_rx`` setup 56.1 ps below flat timing at
+  the slow corner, 6 ps past the band, because four block inputs carry
+  1.2 mm of the block's wire before its first buffer, and hold on those
+  pins is optimistic by up to 55 ps; only a buffer at each pin inside the
+  block would close it (listed in ``signoff/pending``).
+- Control mutant 101 of the strip's bench survives, since the block hides
+  the register partner's request level at the pins; the partner reset
+  bench of the project's checks catches it.
+- The drop sum takes the top's worst drop for every feed point, because
+  sign-off gives the block as one node.
+- The views of the late changes, the metal change, the derivative, the
+  grade and both revisions are made by the new method but no top level has
+  read them.
+
+2 Release 1.5
 =============
 
 Release 1.5 is commit 06d0e05. It adds the revision with deadlines from
@@ -42,7 +121,7 @@ then built the views of all seven hand-off databases in the same clone
 
 The revision's release figures are given below beside the power recovery
 revision's, from the same release run. Its targets are the base's (section
-3.1) with a ceiling of 120,000 cells, an outline of 5.0 to 6.2 mm2 and no
+4.1) with a ceiling of 120,000 cells, an outline of 5.0 to 6.2 mm2 and no
 power goal.
 
 .. table:: Release 1.5, power recovery revision and revision with deadlines from arrival
@@ -83,9 +162,9 @@ after three stamp counter wraps; the workload makes no stamp read; the
 testbench copy takes 42.7 s in the four-state simulator; the revision's
 cells exceed the plan's estimate, leaving 2.6% of growth in its outline;
 idle power of both revisions is not measured. What stays open otherwise is
-listed in section 3.2 and in the README.
+listed in section 4.2 and in the README.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 is commit 57bd81f. It adds the power recovery revision
@@ -105,7 +184,7 @@ run record `Release 1.4 <../runs/release-1.4.rst>`__, figures in `Sign-off
 figures of release 1.4 <../runs/release-1.4-summary.rst>`__).
 
 The revision's release figures are given below beside the base's, from the
-same release run. Its targets are the base's (section 3.1) with the
+same release run. Its targets are the base's (section 4.1) with the
 workload power at most 101.8 mW.
 
 .. table:: Release 1.4, base and power recovery revision
@@ -144,9 +223,9 @@ trees (526 in the base and its changes, 501 in the derivative, 539 in the
 grade), the revision's idle power is not measured because the testbench has
 no run without traffic, and sizing recovery is not in the flow because it
 broke electrical limits at sign-off. What stays open otherwise is listed in
-section 3.2 and in the README.
+section 4.2 and in the README.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is commit 2f28d32. It adds the 150 MHz speed grade
@@ -166,7 +245,7 @@ grade's included, in the same clone (run 48, run record `Release 1.3
 <../runs/release-1.3-summary.rst>`__).
 
 The grade's release figures are given below beside the base's, from the
-same release run. Its target table is in section 3.1.
+same release run. Its target table is in section 4.1.
 
 .. table:: Release 1.3, base and speed grade
 
@@ -199,7 +278,7 @@ closed without it. Open: the testbench is given its router period ahead of
 sign-off's rounded one, and the grade keeps no margin for a patch of its
 routed database (listed below). What stays open otherwise is unchanged.
 
-3.1 Targets against results
+4.1 Targets against results
 ---------------------------
 
 The tables of this section give every target at release 1.3, and the
@@ -337,7 +416,7 @@ either. Each sign-off run lists its undecided points in
 of its 33,499 points against the RTL (9,685 of 9,695 next states), and all
 9,695 registers against its synthesized netlist.
 
-3.2 Closed and open
+4.2 Closed and open
 -------------------
 
 What was closed and what stayed open at release 1.3 is listed below. The
@@ -384,10 +463,10 @@ Open, with the reason:
   guaranteed queue that fills behind a stalled receiver closes its input's
   window; the router's own outputs towards another router).
 - The planned size: 47,597 logic cells against the first estimate of 30,000
-  (section 3.1).
+  (section 4.1).
 - Equivalence with the RTL is proved at all but ten compare points in every
   database, the derivative's and the grade's included. The next states of
-  the ten ECC error flags rest on random runs (section 3.1).
+  the ten ECC error flags rest on random runs (section 4.1).
 - The clock figures of backlog promotion in metal are not equal to the
   base's, although the clock's cells and wires are: the new wires' coupling
   puts the mean ``clk`` insertion 3.9 ps later at the slow corner and the
@@ -438,7 +517,7 @@ Other listed differences:
   approved for it needs a new layout of the grade (specification, section
   12.2).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 is commit 49b9bf5. It adds backlog promotion made in metal alone
@@ -488,9 +567,9 @@ review rows E1 to E5. The specification says why the credit reserve can't
 be made in metal on this base and what spares would let it. Open: the metal
 change's clock figures are 3.9 ps (insertion, slow) and 4.0 ps (skew) above
 the base's rather than equal, and its route rerouted two held signal nets
-(section 3.2). What stays open otherwise is unchanged and listed there.
+(section 4.2). What stays open otherwise is unchanged and listed there.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit 0f9726e. It adds the eight-connection derivative
@@ -509,7 +588,7 @@ derivative in the same clone (run 32, run record `Release 1.1
 <../runs/release-1.1-summary.rst>`__).
 
 The derivative's release figures are given below beside the base's, from
-the same release run. Its target table is in section 3.1.
+the same release run. Its target table is in section 4.1.
 
 .. table:: Release 1.1, base and derivative
 
@@ -540,9 +619,9 @@ whole sign-off, its bench at eight connections with its own mutants and
 coverage, the late changes' patched copies at eight connections, its
 hand-off views and design review rows D1 to D3. The derivative's layout
 stages time with sign-off's cell Liberty and the LEF's via resistance.
-What stays open is listed in section 3.2 and holds for both levels.
+What stays open is listed in section 4.2 and holds for both levels.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit 4374658. A fresh clone of it with an empty build
@@ -560,7 +639,7 @@ the base and of the database with both changes in the same clone.
 The release figures of each database are given below. Slack is the worst of
 each mode and corner, extracted, with 5% OCV, and equivalence is the routed
 netlist against its own RTL (base, or the RTL with the changes applied). In
-every database ten registers rest on random runs, as section 3.1 explains.
+every database ten registers rest on random runs, as section 4.1 explains.
 
 .. table:: Release 1.0 by database
 
@@ -583,11 +662,11 @@ every database ten registers rest on random runs, as section 3.1 explains.
    routed netlist, SHA-256             8a283f44c56c        c633be38d747        4786505d0a57
    ==================================  ==================  ==================  ==================
 
-What is closed and what stays open is listed in section 3.2. Neither late
+What is closed and what stays open is listed in section 4.2. Neither late
 change is approved yet, so the base is the database to integrate until they
 are (integration notes, section 8).
 
-7 RTL freeze
+8 RTL freeze
 ============
 
 The RTL is frozen at commit de58087. The outline it gives is 4,008.48 by

@@ -536,5 +536,30 @@ before; the LEF is byte for byte the same. The view sessions read +0.635,
 +2.031 and +2.659 ns of setup and +0.241, +0.159 and +0.086 ns of hold at
 the slow, typical and fast corners on sign-off's parasitics of run 75. The
 routed netlist, DEF and GDS are unchanged (8a283f44c56c, 570a644ff154).
-The other databases' views take the same method at their next hand-off
-build from their own sign-off runs.
+The other six hand-off databases took the same method in release 1.6's
+``make handoff`` (run 84), each from its own whole run of the release
+command. Their view sessions read the figures below, setup and hold in ns,
+on sign-off's parasitics; the port-register counts come from each
+database's sign-off report and the clock figures from its ``.clocks``
+report.
+
+.. table:: View sessions of release 1.6 (run 84)
+
+   =========================  ==============  ==============  ==============  =============  =============
+   database                   slow            typical         fast            ``clk`` port   ``cfg_clk``
+                              setup / hold    setup / hold    setup / hold    registers,     port
+                                                                              slow, from     registers,
+                                                                              the pin        slow
+   =========================  ==============  ==============  ==============  =============  =============
+   base                       0.635 / 0.241   2.031 / 0.159   2.659 / 0.086   808, 2.415     67, 0.367
+   both changes               0.263 / 0.252   2.032 / 0.157   2.659 / 0.084   808, 2.429     67, 0.367
+   backlog promotion, metal   0.642 / 0.246   2.030 / 0.158   2.659 / 0.087   808, 2.419     67, 0.367
+   derivative                 0.656 / 0.174   1.895 / 0.113   2.534 / 0.068   810, 2.483     67, 0.232
+   speed grade                0.307 / 0.133   1.392 / 0.152   1.896 / 0.063   812, 2.419     69, 0.416
+   power recovery revision    0.639 / 0.113   2.134 / 0.063   2.703 / 0.038   809, 2.546     69, 0.314
+   deadlines from arrival     0.980 / 0.147   2.308 / 0.082   2.761 / 0.036   812, 2.552     67, 0.448
+   =========================  ==============  ==============  ==============  =============  =============
+
+The counts differ from the base's where a database's scan chains end on
+other registers or its register port has more registers on port paths. No
+top level has read these views but the base's.
