@@ -441,14 +441,15 @@ of the run table.
    ====  ==========================================  ========  ==========================================  ==================================
    row   failing case                                severity  fix                                         covered by
    ====  ==========================================  ========  ==========================================  ==================================
-   I1    The SDRAM and flash pins of the block       high      The top's pins lie along each band in the   global route at placement (run
-         share a window of about 196 um between its            order of their partner registers, on the    79): pins along the bands 0
-         south SRAMs. With the top's pins straight             block's side, so only the block-side nets   overflow markers, the window's
-         outside the block's pins, about 243 of                converge on each window (specification,     tightest area 76%; pins straight
-         their 320 partner flops lie beside the                section 15.5). The outline stays at about   outside 246 markers, 207 at the
-         window, each with two nets through the                5.2 mm2 with bands of about 50 um.          window, tightest 135%; floorplan
-         window's sides: about 243 a side against                                                          check items pin sides and pin
-         238 horizontal tracks of a 50 um band.                                                            order, each seen failing
+   I1    The SDRAM and flash pins of the block       high      The top's pins lie along each band in the   global route at placement (run 82,
+         share a window of about 196 um between its            order of their partner registers, on the    make strip-compare): pins along
+         south SRAMs. With the top's pins straight             block's side, so only the block-side nets   the bands no overflow, the
+         outside the block's pins, about 243 of                converge on each window (specification,     window's tightest area 76%; pins
+         their 320 partner flops lie beside the                section 15.5). The outline stays at about   straight outside 184 overflow
+         window, each with two nets through the                5.2 mm2 with bands of about 50 um.          markers, 162 at the window,
+         window's sides: about 243 a side against                                                          tightest 134%; floorplan check
+         238 horizontal tracks of a 50 um band.                                                            items pin sides and pin order,
+                                                                                                           each seen failing
    I2    The integration notes' insertion delay      high      The target is the mean arrival of the 808   flat clock table of the strip (run
          (2.438, 1.532, 1.029 ns; 0.436 ns on                  port registers on clk and 67 on cfg_clk     81): partners against port
          cfg_clk) is sign-off's mean over all                  from the block's clock pins, measured flat  registers -0.1, -12.3, -14.7 ps on
@@ -461,7 +462,7 @@ of the run table.
          to either sit 70 to 150 ps late.
    I3    Every kit flop has a reset pin, so the      medium    Each partner synchroniser is bypassed by    scan shift through all eight
          partners' synchroniser flops become scan              its reset pin in scan_mode, as the block's  chains with the block's routed
-         flops on chains 0 to 7. In shift the                  are, and no chain ends on a synchroniser's  netlist (checks of run 80), which
+         flops on chains 0 to 7. In shift the                  are, and no chain ends on a synchroniser's  netlist (checks of run 81), which
          tester holds rst_n high and the                       first stage (section 15.1).                 fails on 7 chains with the bypass
          synchronisers carry shift data, so a 0                                                            taken out; partner reset bench;
          reaching a second stage clears that                                                               strip bench run scan
@@ -484,7 +485,7 @@ Also found by the trial itself, each with its record in the run record
 - The sign-off timer drops the coupling capacitance of the boundary nets
   when the block's SPEF is read under its instance path, which made the
   flat run 60 to 90 ps optimistic on weakly driven block outputs. The flat
-  script reads it with coupling kept (run 79).
+  script reads it with coupling kept (run 81).
 - The block's four ``bridge_rx_conn`` inputs carry 0.22 to 0.31 pF of the
   block's own wire ahead of its first buffer. The view lumps that load at
   the pin, and flat timing sees the wire's resistance shield part of it
