@@ -64,16 +64,18 @@ reason = "modules of the hardened block, covered by its own bench and whole sign
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_link_cpu.sync1_q", "u_link_cpu.sync2_q", "u_link_dma.sync1_q", "u_link_dma.sync2_q",
-          "u_link_sdram.sync1_q", "u_link_sdram.sync2_q", "u_link_flash.sync1_q", "u_link_flash.sync2_q",
-          "u_link_bridge.sync1_q", "u_link_bridge.sync2_q"]
+to     = ["u_link_cpu.u_rst_sync.stage1_q", "u_link_cpu.u_rst_sync.stage2_q",
+          "u_link_dma.u_rst_sync.stage1_q", "u_link_dma.u_rst_sync.stage2_q",
+          "u_link_sdram.u_rst_sync.stage1_q", "u_link_sdram.u_rst_sync.stage2_q",
+          "u_link_flash.u_rst_sync.stage1_q", "u_link_flash.u_rst_sync.stage2_q",
+          "u_link_bridge.u_rst_sync.stage1_q", "u_link_bridge.u_rst_sync.stage2_q"]
 modes  = ["func"]
 reason = "router-domain reset input, asserted asynchronously and released through each link partner's own reset synchroniser"
 
 [[crossing]]
 scheme = "reset"
 from   = ["cfg_rst_n"]
-to     = ["u_cfg.sync1_q", "u_cfg.sync2_q"]
+to     = ["u_cfg.u_rst_sync.stage1_q", "u_cfg.u_rst_sync.stage2_q"]
 modes  = ["func"]
 reason = "register-port reset input, asserted asynchronously and released through the register-port partner's own reset synchroniser"
 

@@ -10,7 +10,6 @@ STRIP_LOGS      := $(STRIP_FLOW_OUT)/logs
 STRIP_NETLIST   ?= $(STRIP_BUILD)/synth/1_synth.v
 STRIP_PIN_ORDER ?= partner
 STRIP_BLOCK_GDS ?= build/noc_router/flow/6_final.gds
-STRIP_BLOCK_DEF ?= build/noc_router/flow/6_final.def
 STRIP_VIEW_FILES = $(STRIP_BLOCK_LEF) \
                    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(STRIP_VIEWS)/noc_router_$(corner).lib)
 
@@ -20,7 +19,7 @@ STRIP_HANDOFF   ?= $(STRIP_VIEWS)/sha256sums.txt
 
 STRIP_SETTINGS  := strip/flow/settings.tcl
 STRIP_ENV       := STRIP_BUILD=$(STRIP_BUILD) FLOW_OUT=$(STRIP_FLOW_OUT) NETLIST=$(STRIP_NETLIST) \
-                   SDC=$(STRIP_SDC_FUNC) SDC_SHIFT=$(STRIP_SDC_SHIFT) STRIP_VIEWS=$(STRIP_VIEWS) BLOCK_DEF=$(STRIP_BLOCK_DEF) \
+                   SDC=$(STRIP_SDC_FUNC) SDC_SHIFT=$(STRIP_SDC_SHIFT) STRIP_VIEWS=$(STRIP_VIEWS) \
                    PIN_ORDER=$(STRIP_PIN_ORDER) THREADS=$(STRIP_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -37,7 +36,7 @@ $(STRIP_STAMPS)/floorplan.sha: STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow
 $(STRIP_STAMPS)/floorplan.sha: $(STRIP_NETLIST) $(STRIP_HANDOFF)
 $(STRIP_STAMPS)/pins.sha:      STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/pins.tcl strip/flow/pin_slots.tcl
 $(STRIP_STAMPS)/scan.sha:      STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/scan.tcl
-$(STRIP_STAMPS)/pdn.sha:       STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/pdn.tcl $(STRIP_BLOCK_DEF)
+$(STRIP_STAMPS)/pdn.sha:       STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/pdn.tcl
 $(STRIP_STAMPS)/place.sha:     STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/place.tcl strip/flow/pin_slots.tcl strip/flow/heavy_pins.tcl \
                                 strip/flow/scan_stitch.tcl strip/flow/route_figures.tcl $(STRIP_SDC_FUNC)
 $(STRIP_STAMPS)/cts.sha:       STRIP_STAMP_INPUTS = $(STRIP_SETTINGS) strip/flow/cts.tcl strip/flow/clock_target.tcl \
@@ -237,9 +236,10 @@ STRIP_FAULTS := $(STRIP_FLOW_OUT)/floorplan_faults
 checks-strip-floorplan-faults: $(STRIP_CHECK_DEF)
 	@$(PYTHON_EXE) strip/scripts/floorplan_faults.py $(STRIP_CHECK_DEF) \
 	  $(STRIP_FLOW_OUT)/reports/scan_chains.rpt $(STRIP_FAULTS)
-	@for item in block halo bands partners pin_sides pin_order layers chains report; do \
+	@for item in block halo bands partners pin_sides pin_order layers chains stages report; do \
 	  if [ $$item = report ]; then def=$(STRIP_CHECK_DEF); report=$(STRIP_FAULTS)/chains.rpt; name=chains; \
 	  else def=$(STRIP_FAULTS)/$$item.def; report=$(STRIP_FLOW_OUT)/reports/scan_chains.rpt; name="$${item/_/ }"; fi; \
+	  if [ $$item = stages ]; then name=chains; fi; \
 	  $(STRIP_ENV) CHECK_DEF=$$def SCAN_REPORT=$$report $(OPENROAD) -exit -no_init strip/scripts/check_floorplan.tcl \
 	    > $(STRIP_FAULTS)/$$item.log 2>&1 && { echo "fault $$item: the check passed"; exit 1; }; \
 	  grep -q "^FAIL  $$name " $(STRIP_FAULTS)/$$item.log || { echo "fault $$item: no FAIL on $$name"; exit 1; }; \

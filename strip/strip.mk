@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 STRIP_BUILD      := build/noc_strip
-STRIP_RTL        := strip/rtl/strip_link.sv strip/rtl/strip_cfg.sv strip/rtl/noc_strip.sv
+STRIP_RTL        := strip/rtl/strip_reset_sync.sv strip/rtl/strip_link.sv strip/rtl/strip_cfg.sv strip/rtl/noc_strip.sv
 STRIP_SDC_FUNC   := strip/constraints/func.sdc
 STRIP_SDC_SHIFT  := strip/constraints/shift.sdc
 STRIP_VIEWS      := build/noc_router/handoff/noc_router

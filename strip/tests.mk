@@ -94,7 +94,7 @@ strip-equiv-final:
 .PHONY: strip-partner-reset
 strip-partner-reset:
 	@mkdir -p $(STRIP_GATE_DIR)
-	@printf '%s\n' strip/rtl/strip_link.sv strip/rtl/strip_cfg.sv strip/tests/strip_partner_tb.sv \
+	@printf '%s\n' $(filter-out %/noc_strip.sv,$(STRIP_RTL)) strip/tests/strip_partner_tb.sv \
 	  > $(STRIP_GATE_DIR)/strip_partner_tb.f
 	@timeout $(STRIP_GATE_TIMEOUT) $(call SIM_BENCH,$(STRIP_GATE_DIR)/strip_partner_tb.f,strip_partner_tb) \
 	  > $(STRIP_GATE_DIR)/partner_reset.log 2>&1; \

@@ -84,6 +84,12 @@ foreach clock {clk cfg_clk} {
   }
 }
 set after [clock_balance slow]
+foreach row $after {
+  set gap [expr {[lindex $row 7] - $balance_aim([lindex $row 0])}]
+  if {abs($gap) > $balance_tolerance} {
+    error [format "%s partners end %+.3f ns from their aim after %d balance buffers" [lindex $row 0] $gap $adjustments]
+  }
+}
 read_sdc $sdc_func
 
 # ----------------------------------------------------------------------------

@@ -14,50 +14,69 @@ set box   [[block_instance] getBBox]
 # Strap places
 # ----------------------------------------------------------------------------
 
-# The feed model counts from the block's core south edge, which only the
-# block's own DEF gives: its lowest row.
-set block_def [flow_env BLOCK_DEF $project_dir/build/noc_router/flow/6_final.def]
-set rows_low  {}
-set rows_high {}
-set def [open $block_def]
-while {[gets $def line] >= 0} {
-  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
-    continue
-  }
-  if {[regexp {^ROW \S+ \S+ \S+ (\d+) } $line -> y]} {
-    lappend rows_low $y
-  }
-  if {[regexp {^COMPONENTS} $line]} {
-    break
-  }
+# The feed model places the straps from the block's origin. A strap is kept
+# only where it crosses the abstract's TopMetal1 supply pins of its net, which
+# is where the model has its feed points.
+set master    [[block_instance] getMaster]
+set block_y0  [um [$box yMin]]
+set block_y1  [expr {$block_y0 + [um [$master getHeight]]}]
+set core_y0   [um [$core yMin]]
+set core_y1   [um [$core yMax]]
+if {[[block_instance] getOrient] ne "R0"} {
+  error "the block is placed [[block_instance] getOrient], and the feed model counts from an unmirrored origin"
 }
-close $def
-if {[llength $rows_low] == 0} {
-  error "no rows in $block_def"
-}
-set block_core_south [expr {[tcl::mathfunc::min {*}$rows_low] / double($def_units)}]
-set block_core_north [expr {[tcl::mathfunc::max {*}$rows_low] / double($def_units) + 3.78}]
 
-set block_y0 [um [$box yMin]]
-set core_y0  [um [$core yMin]]
-set core_y1  [um [$core yMax]]
+foreach net_name {VDD VSS} {
+  set mterm [$master findMTerm $net_name]
+  if {$mterm eq "NULL"} {
+    error "the block's abstract has no $net_name pin"
+  }
+  set low  {}
+  set high {}
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "TopMetal1"} {
+        lappend low  [um [$shape yMin]]
+        lappend high [um [$shape yMax]]
+      }
+    }
+  }
+  if {[llength $low] == 0} {
+    error "the block's $net_name pin has no TopMetal1 shape"
+  }
+  set pin_span($net_name) [list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
+}
 
-set vdd_y {}
-set vss_y {}
-for {set y [expr {$block_core_south + $feed_offset}]} {$y < $block_core_north} {set y [expr {$y + $feed_pitch}]} {
-  lappend vdd_y [expr {$block_y0 + $y}]
+set strap_y(VDD) {}
+set strap_y(VSS) {}
+foreach {net_name first} [list VDD $feed_first_vdd VSS [expr {$feed_first_vdd + $feed_vss_shift}]] {
+  lassign $pin_span($net_name) pin_low pin_high
+  for {set y $first} {$y <= $pin_high} {set y [expr {$y + $feed_pitch}]} {
+    if {$y >= $pin_low} {
+      lappend strap_y($net_name) [expr {$block_y0 + $y}]
+    }
+  }
+  if {[llength $strap_y($net_name)] == 0} {
+    error "no $net_name strap of the feed model crosses the block's TopMetal1 pins"
+  }
+  if {[lindex $strap_y($net_name) end] > $block_y1} {
+    error "a $net_name strap of the feed model lies north of the block's outline"
+  }
 }
-for {set y [expr {$block_core_south + $feed_offset + $feed_shift}]} {$y < $block_core_north} {set y [expr {$y + $feed_pitch}]} {
-  lappend vss_y [expr {$block_y0 + $y}]
-}
+set vdd_y $strap_y(VDD)
+set vss_y $strap_y(VSS)
+
+# Halo depth in the rows' own height
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set halo_y     [expr {$halo_rows * $row_height}]
 
 # Band pairs: VSS where the pattern continues into the band, VDD beside it
-set south_vss [expr {[lindex $vdd_y 0] - ($feed_pitch - $feed_shift)}]
+set south_vss [expr {[lindex $vdd_y 0] - ($feed_pitch - $feed_vss_shift)}]
 set south_vdd [expr {$south_vss - $band_strap_spacing}]
 set north_vss [expr {[lindex $vss_y end] + $feed_pitch}]
 set north_vdd [expr {$north_vss - $band_strap_spacing}]
-set band_low  [list [expr {$core_y0 + $top_strap_width / 2}] [expr {$block_y0 - $halo_rows * 3.78 - $top_strap_width / 2}]]
-set band_high [list [expr {[um [$box yMax]] + $halo_rows * 3.78 + $top_strap_width / 2}] [expr {$core_y1 - $top_strap_width / 2}]]
+set band_low  [list [expr {$core_y0 + $top_strap_width / 2}] [expr {$block_y0 - $halo_y - $top_strap_width / 2}]]
+set band_high [list [expr {[um [$box yMax]] + $halo_y + $top_strap_width / 2}] [expr {$core_y1 - $top_strap_width / 2}]]
 foreach {y band} [list $south_vss $band_low $south_vdd $band_low $north_vss $band_high $north_vdd $band_high] {
   lassign $band low high
   if {$y < $low || $y > $high} {

@@ -26,12 +26,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
     continue
   }
-  if {[string match *sync2_q* $name]} {
+  if {[string match *.u_rst_sync.stage2_q* $name]} {
     continue
   }
   set members [list $inst]
-  if {[string match *sync1_q* $name]} {
-    set second [$block findInst [string map {sync1_q sync2_q} $name]]
+  if {[string match *.u_rst_sync.stage1_q* $name]} {
+    set second [$block findInst [string map {stage1_q stage2_q} $name]]
     if {$second eq "NULL"} {
       error "synchroniser stage $name has no second stage"
     }

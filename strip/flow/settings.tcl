@@ -112,15 +112,16 @@ set pin_layer_horizontal  Metal3
 # Power grid
 # ----------------------------------------------------------------------------
 
-# TopMetal2 straps over the block follow the block's feed model: one strap a
-# net every 100 um, VDD 25 um north of the block's core south edge and VSS
-# 50 um north of each VDD strap. Each band gets one more pair. The bands'
-# TopMetal1 straps stand 30 um apart, so that the 50 um west band holds both
-# nets.
+# TopMetal2 straps over the block follow the block's feed model of the
+# integration notes: the first VDD strap at y = 36.34 um from the block's
+# origin (25 um north of its core's south edge), one strap a net every
+# 100 um, and VSS 50 um north of each VDD strap. Each band gets one more
+# pair. The bands' TopMetal1 straps stand 30 um apart, so that the 50 um west
+# band holds both nets.
 set rail_width            0.44
+set feed_first_vdd        36.34
 set feed_pitch            100.0
-set feed_offset           25.0
-set feed_shift            50.0
+set feed_vss_shift        50.0
 set top_strap_width       10.0
 set band_strap_spacing    25.0
 set band_strap_width      4.0
@@ -165,18 +166,20 @@ set cluster_size          8
 set max_skew              0.15
 set balance_limit         0.1
 
-# The tree is balanced on global routes against the views, one buffer of
-# about 56 ps at the slow corner at a time, until the partner mean lies
-# within the tolerance of the aim. Timed flat on sign-off's extraction of
-# both levels, the partners came 44 ps earlier against the block's port
-# registers than the global routes gave (-87 ps on global routes, -130.6 ps
-# flat), so clk is aimed 44 ps late. A tolerance of 30 ps, wider than half a
-# buffer, always leaves a buffer count that meets it.
+# The tree is balanced on global routes against the views, one buffer at a
+# time, until the partner mean lies within the tolerance of the aim. Timed
+# flat on sign-off's extraction of both levels, the partners came 44 ps
+# earlier against the block's port registers than the global routes gave
+# (-87 ps on global routes, -130.6 ps flat), so clk is aimed 44 ps late.
+# A balance buffer with its wire moves the partners or the block pin by
+# 120 to 135 ps at the slow corner, so the tolerance is a little over half
+# of that. With 30 ps the buffers went on alternate branches and the gap
+# never met it.
 array set balance_aim {
   clk      0.044
   cfg_clk  0.0
 }
-set balance_tolerance     0.03
+set balance_tolerance     0.07
 set balance_buffer        sg13g2_buf_4
 
 # Block inputs whose view capacitance is mostly the block's own wire get a
@@ -203,7 +206,10 @@ set repair_corners        {slow fast}
 # south window's horizontal tracks are the strip's tightest, and with Metal3
 # at 0.45 two Metal5 edges there stayed two tracks over at the final global
 # route once the bridge inputs had their strong drivers, so Metal3 is 0.40.
-set route_adjustments     {Metal2 0.20 Metal3 0.40 Metal4 0.10 Metal5 0.15}
+# With the partner synchronisers behind their wrapper the placement moved,
+# and one Metal3 edge at the window stayed a track over with Metal5 at 0.15,
+# so Metal5 is 0.10.
+set route_adjustments     {Metal2 0.20 Metal3 0.40 Metal4 0.10 Metal5 0.10}
 set congestion_iterations 100
 set critical_nets         0
 set route_setup_limit     -0.1

@@ -33,21 +33,14 @@ module strip_cfg (
   // Reset synchroniser, bypassed by its pin in scan mode
   // --------------------------------------------------------------------------
 
-  logic sync1_q;
-  logic sync2_q;
   logic port_rst_n;
 
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      sync1_q <= 1'b0;
-      sync2_q <= 1'b0;
-    end else begin
-      sync1_q <= 1'b1;
-      sync2_q <= sync1_q;
-    end
-  end
-
-  assign port_rst_n = scan_mode ? cfg_rst_n : sync2_q;
+  strip_reset_sync u_rst_sync (
+    .clk       (cfg_clk),
+    .rst_in_n  (cfg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (port_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Handshake levels

@@ -44,21 +44,14 @@ module strip_link (
   // Reset synchroniser, bypassed by its pin in scan mode
   // --------------------------------------------------------------------------
 
-  logic sync1_q;
-  logic sync2_q;
   logic link_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sync1_q <= 1'b0;
-      sync2_q <= 1'b0;
-    end else begin
-      sync1_q <= 1'b1;
-      sync2_q <= sync1_q;
-    end
-  end
-
-  assign link_rst_n = scan_mode ? rst_n : sync2_q;
+  strip_reset_sync u_rst_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (link_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Valid and credit registers

@@ -173,7 +173,7 @@ run_check partners {
       continue
     }
     set link [partner_of $name]
-    if {$link eq "" || $link eq $register_port || [string match *sync?_q* $name]} {
+    if {$link eq "" || $link eq $register_port || [string match *.u_rst_sync.stage?_q* $name]} {
       continue
     }
     incr count
@@ -473,12 +473,12 @@ run_check chains {
         lappend problems "chain $chain holds $name"
       }
     }
-    if {[llength $flops] > 0 && [string match *sync1_q* [lindex $flops end]]} {
+    if {[llength $flops] > 0 && [string match *.u_rst_sync.stage1_q* [lindex $flops end]]} {
       lappend problems "chain $chain ends on a synchroniser's first stage"
     }
     for {set i 0} {$i < [llength $flops]} {incr i} {
       set name [lindex $flops $i]
-      if {[string match *sync1_q* $name] && [lindex $flops [expr {$i + 1}]] ne [string map {sync1_q sync2_q} $name]} {
+      if {[string match *.u_rst_sync.stage1_q* $name] && [lindex $flops [expr {$i + 1}]] ne [string map {stage1_q stage2_q} $name]} {
         lappend problems "$name is not followed by its second stage"
       }
     }

@@ -90,6 +90,13 @@ def main():
     # A chain broken: one partner flop's scan input taken off its net
     faults["chains"] = replace_once(text, r"^(    - \S+ .*?) \( (u_link_dma\.\S+) SCD \)", r"\1", "a DMA scan input")
 
+    # A synchroniser's first stage followed on its chain by another flop: the
+    # register partner's second stage under another name
+    stage2 = "u_cfg.u_rst_sync.stage2_q$_DFF_PN0_"
+    if text.count(stage2) < 2:
+        sys.exit("no %s in the DEF" % stage2)
+    faults["stages"] = text.replace(stage2, "u_cfg.u_rst_sync.spare_q$_DFF_PN0_")
+
     for item, body in faults.items():
         name = item.replace(" ", "_")
         with open(os.path.join(folder, name + ".def"), "w") as handle:

@@ -15,7 +15,7 @@ BLOCK_INSTANCE = "u_router"
 CHAINS = 8
 CLOCK_OF_CHAIN = ["clk"] * 7 + ["cfg_clk"]
 PARTNERS_OF_CHAIN = [("u_link_",)] * 7 + [("u_cfg.",)]
-SYNC_FIRST = re.compile(r"\.sync1_q\b")
+SYNC_FIRST = re.compile(r"\.u_rst_sync\.stage1_q\b")
 
 
 # ============================================================================

@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------------
+// strip_reset_sync.sv : partner reset synchroniser with scan bypass
+// ----------------------------------------------------------------------------
+
+module strip_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // Both stages are on the chains, so the pin takes over in scan mode to
+  // keep shift data from clearing the partner registers
+  assign rst_out_n = scan_mode ? rst_in_n : stage2_q;
+
+endmodule
