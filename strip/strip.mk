@@ -16,6 +16,7 @@ STRIP_CONFIG     := signoff/noc_strip.toml
 -include strip/flat.mk
 -include strip/tests.mk
 -include strip/bench.mk
+-include strip/tm2.mk
 
 # The layout and sign-off read the block's hand-off folder, whose list of
 # checksums the base's hand-off rule writes after the base's whole sign-off

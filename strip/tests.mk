@@ -106,4 +106,4 @@ strip-partner-reset:
 # ============================================================================
 
 .PHONY: checks-strip
-checks-strip: checks-strip-floorplan strip-scan-shift strip-xcheck strip-equiv strip-partner-reset
+checks-strip: checks-strip-floorplan strip-scan-shift strip-xcheck strip-equiv strip-partner-reset strip-tm2 strip-tm2-fault
