@@ -68,6 +68,68 @@ equiv: $(EQUIV_NETLIST)
 	tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_DIR) $(EQUIV_HINTS)
 
 # ============================================================================
+# Input stages and ECC flags against the RTL, registers paired
+# ============================================================================
+
+# Registers that reset to 1 are kept as their complement, and the reset runs
+# through the scan bypass, so register pairing fails across the whole
+# netlist. The proof therefore cuts both designs at the registers that feed
+# the five input stages and proves those stages alone.
+FLAG_PROOF_NETLIST ?= $(BUILD)/synth/1_synth.v
+FLAG_PROOF_RTL     ?= $(RTL_FILES)
+FLAG_PROOF_DIR     ?= $(BUILD)/flag_proof
+FLAG_PROOF_BUDGET  ?= 600
+FLAG_PROOF_ENV      = NUM_CONN=$(NUM_CONN) THREADS=$(THREADS) RTL_FILES="$(FLAG_PROOF_RTL)" \
+                      RTL_DEFINES="$(RTL_DEFINES)" PDK_ROOT=$(PDK_ROOT) SYNTH=$(SYNTH) EQUIV=$(EQUIV) \
+                      FLAG_PROOF_BUDGET=$(FLAG_PROOF_BUDGET)
+
+.PHONY: flag-proof
+flag-proof: $(FLAG_PROOF_NETLIST) $(FLAG_PROOF_RTL)
+	$(FLAG_PROOF_ENV) tools/flag_proof.sh $(FLAG_PROOF_NETLIST) $(FLAG_PROOF_DIR)
+
+# The late changes prove the netlist of their patched RTL, which backlog
+# promotion in metal shares with the first change
+.PHONY: eco1-flag-proof eco2-flag-proof eco1-metal-flag-proof
+eco1-flag-proof:
+	$(MAKE) flag-proof FLAG_PROOF_NETLIST=$(ECO1_DIR)/synth/1_synth.v FLAG_PROOF_RTL="$(ECO1_RTL)" \
+	  FLAG_PROOF_DIR=$(ECO1_DIR)/flag_proof
+
+eco2-flag-proof:
+	$(MAKE) flag-proof FLAG_PROOF_NETLIST=$(ECO2_DIR)/synth/1_synth.v FLAG_PROOF_RTL="$(ECO2_RTL)" \
+	  FLAG_PROOF_DIR=$(ECO2_DIR)/flag_proof
+
+eco1-metal-flag-proof:
+	$(MAKE) flag-proof FLAG_PROOF_NETLIST=$(ECO1_DIR)/synth/1_synth.v FLAG_PROOF_RTL="$(ECO1_RTL)" \
+	  FLAG_PROOF_DIR=$(EM_DIR)/flag_proof
+
+# Project checks call the proof by the database's name
+.PHONY: flag-proof-noc_router flag-proof-noc_router_eco1 flag-proof-noc_router_eco2 \
+        flag-proof-noc_router_eco1_metal
+flag-proof-noc_router: flag-proof
+flag-proof-noc_router_eco1: eco1-flag-proof
+flag-proof-noc_router_eco2: eco2-flag-proof
+flag-proof-noc_router_eco1_metal: eco1-metal-flag-proof
+
+# A copy of the netlist in which the single-error flag of port 0 takes the
+# double-error flag's next state must fail, with that flag as the difference
+FLAG_FAULT_DIR ?= $(BUILD)/flag_proof_fault
+
+.PHONY: flag-proof-fault
+flag-proof-fault: $(FLAG_PROOF_NETLIST) $(FLAG_PROOF_RTL)
+	@mkdir -p $(FLAG_FAULT_DIR)
+	@status=0; \
+	FLAG_FAULT="g_port[0].u_input.single_error_q g_port[0].u_input.double_error_q" $(FLAG_PROOF_ENV) \
+	  tools/flag_proof.sh $(FLAG_PROOF_NETLIST) $(FLAG_FAULT_DIR)/proof > $(FLAG_FAULT_DIR)/fault.log 2>&1 \
+	  || status=$$?; \
+	cat $(FLAG_FAULT_DIR)/fault.log; \
+	if [ $$status -ne 0 ] && grep -q '^flags *exit 1 ' $(FLAG_FAULT_DIR)/proof/summary.txt \
+	   && grep -q '^ *differs g_port\[0\]\.u_input\.single_error_q ' $(FLAG_FAULT_DIR)/proof/summary.txt; then \
+	  echo "FLAG PROOF FAULT SEEN: the altered flag fails the proof"; \
+	else \
+	  echo "FLAG PROOF FAULT MISSED"; exit 1; \
+	fi
+
+# ============================================================================
 # Synthesis of the trial top level
 # ============================================================================
 
