@@ -23,6 +23,7 @@ FORCE:
 -include eco/eco1.mk
 -include eco/eco2.mk
 -include eco/eco1_metal.mk
+-include flow/drc_full.mk
 
 # ============================================================================
 # Late changes
@@ -106,7 +107,8 @@ runs/layout.png: $(BUILD)/flow/final.png
 # ============================================================================
 
 # Floorplan and scan targets on the routed DEF, clock figures at the slow and
-# fast corners, shift through every chain and the four-state reset check.
+# fast corners, shift through every chain, the four-state reset check and the
+# proof of the ECC flags against the RTL.
 # Arguments: database folder, its name
 define database_checks
 	@echo "checks of $(2): floorplan, scan and layers"
@@ -126,6 +128,8 @@ define database_checks
 	@cat $(1)/reports/clock_final.rpt
 	@echo "checks of $(2): scan shift and reset"
 	$(MAKE) scan-shift xcheck GATE_NETLIST=$(1)/6_final.v GATE_DIR=$(1)/netlist_checks
+	@echo "checks of $(2): ECC flags against the RTL"
+	$(MAKE) flag-proof-$(2)
 endef
 
 .PHONY: checks checks-eco1 checks-eco2
