@@ -134,16 +134,16 @@ noc_router_ts,wire_length_um,7.53224e+06
 noc_strip,bench_cycles,15079
 noc_strip,bench_idle_latency_cycles,9
 noc_strip,bench_output_payload_mbps,8533.3
-noc_strip,cell_area_um2,92481.8
+noc_strip,cell_area_um2,97910.5
 noc_strip,core_area_um2,5.12841e+06
 noc_strip,die_area_um2,5.25034e+06
 noc_strip,excepted_endpoints,120
 noc_strip,exceptions,12
-noc_strip,hold_slack_ns,0.073279
+noc_strip,hold_slack_ns,0.064646
 noc_strip,max_delays_ns,7.5
 noc_strip,period_ns,7.5
-noc_strip,power_mw,124.053
-noc_strip,setup_slack_ns,1.66783
+noc_strip,power_mw,124.306
+noc_strip,setup_slack_ns,1.7089
 noc_strip,synth_cells,899
 noc_strip,timed_endpoints,5402
-noc_strip,wire_length_um,393947
+noc_strip,wire_length_um,398741
