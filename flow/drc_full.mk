@@ -21,18 +21,39 @@ drc_full_gds_noc_router_lp         := lp-gds
 drc_full_gds_noc_router_ts         := ts-gds
 drc_full_gds_noc_strip             := strip-gds
 
+# Layout that each run holds to the deck
+drc_full_layout_noc_router            := build/noc_router/flow/6_final
+drc_full_layout_noc_router_eco1       := $(ECO1_DIR)/6_final
+drc_full_layout_noc_router_eco2       := $(ECO2_DIR)/6_final
+drc_full_layout_noc_router_eco1_metal := $(EM_DIR)/6_final
+drc_full_layout_noc_router_c8         := build/noc_router_c8/flow/6_final
+drc_full_layout_noc_router_f150       := build/noc_router_f150/flow/6_final
+drc_full_layout_noc_router_lp         := build/noc_router_lp/flow/6_final
+drc_full_layout_noc_router_ts         := build/noc_router_ts/flow/6_final
+drc_full_layout_noc_strip             := $(STRIP_BUILD)/flow/6_final
+
 $(DRC_FULL_DIR)/%.toml: signoff/%.toml scripts/full_deck_config.py
 	@mkdir -p $(@D)
 	python3 scripts/full_deck_config.py $< $@ --patience $(DRC_FULL_PATIENCE)
 
 # Each run's exit status, time and peak memory are kept beside its log, and
 # the summary judges them, so one failing database does not stop the others.
+# A run is redone only when its configuration, GDS or DEF changed, which a
+# list of their checksums beside the run tells.
 .PHONY: $(addprefix drc-full-,$(DRC_FULL_DATABASES))
 $(addprefix drc-full-,$(DRC_FULL_DATABASES)): drc-full-%: $(DRC_FULL_DIR)/%.toml
-	@rm -f $(DRC_FULL_DIR)/$*.rc
-	/usr/bin/time -v -o $(DRC_FULL_DIR)/$*.time \
-	  signoff run $< --only drc --out $(DRC_FULL_DIR)/$* -j $(DRC_FULL_JOBS) > $(DRC_FULL_DIR)/$*.log 2>&1; \
-	  echo $$? > $(DRC_FULL_DIR)/$*.rc
+	@sha256sum $< $(drc_full_layout_$*).gds $(drc_full_layout_$*).def > $(DRC_FULL_DIR)/$*.inputs.new
+	@if cmp -s $(DRC_FULL_DIR)/$*.inputs.new $(DRC_FULL_DIR)/$*.inputs && [ -f $(DRC_FULL_DIR)/$*/report.json ] \
+	    && [ -f $(DRC_FULL_DIR)/$*.rc ]; then \
+	  echo "drc-full: $* unchanged since its last run"; rm -f $(DRC_FULL_DIR)/$*.inputs.new; \
+	else \
+	  rm -f $(DRC_FULL_DIR)/$*.rc $(DRC_FULL_DIR)/$*.inputs; \
+	  echo "drc-full: $*"; \
+	  /usr/bin/time -v -o $(DRC_FULL_DIR)/$*.time \
+	    signoff run $< --only drc --out $(DRC_FULL_DIR)/$* -j $(DRC_FULL_JOBS) > $(DRC_FULL_DIR)/$*.log 2>&1; \
+	  echo $$? > $(DRC_FULL_DIR)/$*.rc; \
+	  mv -f $(DRC_FULL_DIR)/$*.inputs.new $(DRC_FULL_DIR)/$*.inputs; \
+	fi
 	@tail -n 1 $(DRC_FULL_DIR)/$*.log
 
 # Every GDS is built first, one database at a time, because the changes and

@@ -17,7 +17,7 @@ args = parser.parse_args()
 
 
 def read_time(path):
-    """Wall time in minutes and peak memory in GB from the time command's report"""
+    """Wall time in minutes, and the largest process's resident memory in GB, from the time command's report"""
     wall = peak = None
     for line in open(path):
         if "Elapsed (wall clock) time" in line:
@@ -72,7 +72,7 @@ for database in args.databases:
         problems.append(f"{database}: sign-off exit {status}")
     rows.append([database, drc["status"].upper(), rules, str(markers), f"{wall:.0f}", f"{peak:.1f}"])
 
-header = ["Database", "drc", "Rules run", "Markers", "Minutes", "Peak GB"]
+header = ["Database", "drc", "Rules run", "Markers", "Minutes", "Max RSS GB"]
 widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
 rule = "  ".join("=" * width for width in widths)
 lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
