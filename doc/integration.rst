@@ -558,10 +558,10 @@ hardened block and the pin registers of its partners, one register on each
 flit bit, valid and credit wire and each register-port pin, in bands of
 about 50 um north, south and west of the block: 4,097.28 by 1,281.42 um,
 5.25 mm2. Its recorded whole sign-off passed with the block's Liberty views
-(run 81, runs/signoff.csv), and a flat run of the strip with the block's
-routed netlist compared the views with flat timing (run record
-*Integration trial noc_strip*). The rules below are what the trial did and
-what a chip must do.
+(runs 81 and 90, runs/signoff.csv), and a flat run of the strip with the
+block's routed netlist compared the views with flat timing (run records
+*Integration trial noc_strip* and *Trial top level, second layout*). The
+rules below are what the trial did and what a chip must do.
 
 - **Partner registers and their resets.** A partner with registers at the
   top's pins adds a cycle each way, so a sender there keeps K = 9 credits
@@ -571,15 +571,21 @@ what a chip must do.
   handshake registers reset through a synchroniser of the partner's own,
   which ``scan_mode`` must bypass with its reset pin, as the block's are:
   otherwise the synchroniser's flops, which are on the chains, clear the
-  partner registers in mid-shift.
+  partner registers in mid-shift. The trial keeps it behind a wrapper
+  module of its own (``strip_reset_sync``), as the block keeps its own
+  behind ``rtr_reset_sync``, so that crossings, scan order and checks name
+  one pair of stages in every partner.
 - **Clock.** Balance the partners to the clock-tree path tables of the
   views' clock pins, the port registers' mean arrival from the pin
   (section 4), not to the insertion delay, and check the result flat: the
-  trial's flat run put the ``clk`` partners -0.1, -12.3 and -14.7 ps and
-  the ``cfg_clk`` partner -8.6, -9.3 and -10.1 ps from the port registers
-  at the slow, typical and fast corners. On global routes the partners
-  read 44 ps later against the port registers than on sign-off's
-  extraction, so the trial's tree was aimed 44 ps late there.
+  trial's flat run put the ``clk`` partners +29.8, +11.6 and +5.8 ps and
+  the ``cfg_clk`` partner -3.1, -4.2 and -6.8 ps from the port registers
+  at the slow, typical and fast corners (run 90). On global routes the
+  partners read 44 ps later against the port registers than on sign-off's
+  extraction, so the trial's tree was aimed 44 ps late there. One balance
+  buffer with its wire moves the partners' mean by 120 to 135 ps at the
+  slow corner, so a balance tolerance under about 65 ps cannot always be
+  met.
 - **Pins.** Put the top's pins along each partner band in the order of the
   partner registers, on the block's side, so that only the block-side nets
   converge on each pin window. The SDRAM and flash pins share a window of
@@ -588,12 +594,20 @@ what a chip must do.
   markers, 134% at the tightest), and along the bands it had none (76%).
   No signal pin needs the east edge.
 - **Grid.** The trial's TopMetal2 straps run the whole width at the feed
-  model of section 2, one a net every 100 um, ``VDD`` 25 um north of the
-  block's core edge, each joined by a via array to every TopMetal1 strap of
-  its net that it crosses, plus a pair in each long band and the bands'
-  own straps, fed at both ends. The top's drop was 5.84 mV on ``VDD`` and
-  5.77 mV on ``VSS``, which with the block's 0.65 and 0.75 mV is 6.5 mV a
-  rail against 36 mV.
+  model of section 2, one a net every 100 um, the first ``VDD`` strap at
+  y = 36.34 um from the block's origin and ``VSS`` 50 um north of each,
+  each joined by a via array to every TopMetal1 strap of its net that it
+  crosses, plus a pair in each long band and the bands' own straps, fed at
+  both ends. The places come from the abstract's outline and supply pins
+  and this feed model, and the row height from the site, so the top reads
+  nothing of the block but its views. The top's drop was 5.88 mV on both
+  rails, which with the block's 0.65 and 0.75 mV is 6.5 and 6.6 mV against
+  36 mV (run 90).
+- **TopMetal2 spacing.** Keep 5 um between TopMetal2 lines where one is
+  wider than 5 um and they run side by side for more than 50 um (the
+  kit's TM2.bR), straps and rings included. Sign-off's deck does not report
+  it, so the trial measures it on its final GDS (``make strip-tm2``). The
+  smallest gap is 15 um, between each band's pair of straps.
 - **Antenna.** The abstract's pins carry the gate and diffusion areas of
   their nets inside the block, so a top's antenna check sees them. The
   router's own check starts a block pin's antenna at the pin's layer and
@@ -604,9 +618,9 @@ what a chip must do.
   0.31 pF, most of it 1.2 mm of the block's own wire before its first
   buffer. The views lump that at the pin, so the top's driver reads about
   60 ps slower by the view than flat at the slow corner: setup by the view
-  is pessimistic by up to 56 ps and hold on those pins optimistic by up to
+  is pessimistic by up to 61 ps and hold on those pins optimistic by up to
   55 ps with a drive-2 driver. Drive them with a drive-8 buffer beside the
-  pin (typical and fast then agree within 34 ps), keep 60 ps of hold margin
+  pin (typical and fast then agree within 39 ps), keep 60 ps of hold margin
   on them or time them flat. A later revision of the block would buffer
   them at the pin.
 - **Scan.** The trial put its partner flops on the block's chains, ahead

@@ -1513,7 +1513,10 @@ budgets read the same at both levels. It holds ``u_router``, an instance of
   reset synchroniser of the partner's own, from ``rst_n`` in each link and
   from ``cfg_rst_n`` in ``strip_cfg``. A partner so leaves reset within a
   cycle of the router, as the integration notes require (section 3). Data
-  registers take no reset.
+  registers take no reset. The synchroniser stands behind the strip's own
+  wrapper module, ``strip_reset_sync`` (instance ``u_rst_sync``, stages
+  ``stage1_q`` and ``stage2_q``), as the router's stand behind
+  ``rtr_reset_sync``.
 - In ``scan_mode`` each partner synchroniser's output is its reset pin, as
   in the router's own synchronisers (review row I3): its two flops are on
   the chains, and would otherwise clear the partner registers in mid-shift
@@ -1608,12 +1611,18 @@ that the block drives, before global routing.
 ----------
 
 TopMetal2 straps run east to west over the whole strip at the feed model
-of the integration notes (section 2): one strap a net every 100 um,
-``VDD`` 25 um north of the router's core south edge and ``VSS`` 50 um
-north of each ``VDD`` strap. Each is joined by a via array to every router
-TopMetal1 strap of its net that it crosses and to the bands' own grid.
-They are the top's supply pins, fed at both ends in the trial's power file,
-which stands for the chip's grid, so supply pins reach the east edge.
+of the integration notes (section 2): one strap a net every 100 um, the
+first ``VDD`` strap at y = 36.34 um from the router's origin (25 um north
+of its core's south edge) and ``VSS`` 50 um north of each ``VDD`` strap.
+The layout takes the router's outline and supply pins from its abstract
+and the row height from the site, and reads nothing else of the block.
+Each strap is joined by a via array to every router TopMetal1 strap of its
+net that it crosses and to the bands' own grid. They are the top's supply
+pins, fed at both ends in the trial's power file, which stands for the
+chip's grid, so supply pins reach the east edge. TopMetal2 lines keep the
+kit's TM2.bR (5 um beside a line over 5 um wide over a run of more than
+50 um), which the project measures on the final GDS, since sign-off's deck
+does not report it.
 
 The drop is split between the levels. The top's own drop stays within 3%
 a rail at its sign-off, and at the router's feed points at most 35.3 mV on
@@ -1650,8 +1659,10 @@ generator is corrected.
 
 The recorded whole sign-off of the strip passed (run 81, run record
 *Integration trial noc_strip*), after the base's own whole run on the same
-GDS and RTL (run 75). The figures below come from those runs and the flat
-run of the same command.
+GDS and RTL (run 75), and again on the second layout with the partner
+synchronisers behind their wrapper (run 90, run record *Trial top level,
+second layout*). The figures below come from run 90 and the flat run of
+the same command.
 
 .. table:: Results of the trial
 
@@ -1660,24 +1671,25 @@ run of the same command.
    =========================================  ==========================================
    die                                        4,097.28 x 1,281.42 um, 5.25 mm2
    bands north / south / west                 49.14 / 49.14 / 50.40 um
-   cells, synthesized / placed                899 / 4,236
-   setup, function, slow / typ / fast         +1.668, +2.486, +2.847 ns
-   hold, function, slow / typ / fast          +0.260, +0.144, +0.073 ns
+   cells, synthesized / placed                899 / 4,773
+   setup, function, slow / typ / fast         +1.709, +2.466, +2.836 ns
+   hold, function, slow / typ / fast          +0.237, +0.131, +0.065 ns
    output payload, idle latency               8,533 Mbit/s, 9 cycles
-   workload power, typical                    124.05 mW with the block's 113.11 mW
-   drop, top / top and block, ``VDD``         5.84 / 6.49 mV
-   drop, top / top and block, ``VSS``         5.77 / 6.53 mV
-   ``clk`` partners less port registers,      -0.1, -12.3, -14.7 ps
+   workload power, typical                    124.31 mW with the block's 113.11 mW
+   drop, top / top and block, ``VDD``         5.88 / 6.54 mV
+   drop, top / top and block, ``VSS``         5.88 / 6.63 mV
+   ``clk`` partners less port registers,      +29.8, +11.6, +5.8 ps
    slow / typ / fast, flat
-   ``cfg_clk`` partners less port registers   -8.6, -9.3, -10.1 ps
+   ``cfg_clk`` partners less port registers   -3.1, -4.2, -6.8 ps
    views against flat, every interface        within the band but ``bridge_rx`` setup
-                                              at slow, -56.1 ps (listed)
+                                              at slow, -60.5 ps (listed)
+   TopMetal2 spacing, smallest gap            15 um, no place under 5 um
    =========================================  ==========================================
 
 The views' band holds on every interface but one. The four
 ``bridge_rx_conn`` inputs of the block reach its first buffer over 1.2 mm
 of wire, whose load the view lumps at the pin, so at the slow corner the
-view's setup slack lies 6 ps past the band's 50 ps; the miss stands listed
+view's setup slack lies 11 ps past the band's 50 ps; the miss stands listed
 with its cause, and the integration notes (section 13) give the rule for
 those pins. A revision of the block that buffers them at the pin would
 close it.
