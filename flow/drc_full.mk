@@ -38,13 +38,13 @@ $(DRC_FULL_DIR)/%.toml: signoff/%.toml scripts/full_deck_config.py
 
 # Each run's exit status, time and peak memory are kept beside its log, and
 # the summary judges them, so one failing database does not stop the others.
-# A run is redone only when its configuration, GDS or DEF changed, which a
-# list of their checksums beside the run tells.
+# A run that passed is redone only when its configuration, GDS or DEF
+# changed, which a list of their checksums beside the run tells.
 .PHONY: $(addprefix drc-full-,$(DRC_FULL_DATABASES))
 $(addprefix drc-full-,$(DRC_FULL_DATABASES)): drc-full-%: $(DRC_FULL_DIR)/%.toml
 	@sha256sum $< $(drc_full_layout_$*).gds $(drc_full_layout_$*).def > $(DRC_FULL_DIR)/$*.inputs.new
 	@if cmp -s $(DRC_FULL_DIR)/$*.inputs.new $(DRC_FULL_DIR)/$*.inputs && [ -f $(DRC_FULL_DIR)/$*/report.json ] \
-	    && [ -f $(DRC_FULL_DIR)/$*.rc ]; then \
+	    && [ "$$(cat $(DRC_FULL_DIR)/$*.rc 2>/dev/null)" = 0 ]; then \
 	  echo "drc-full: $* unchanged since its last run"; rm -f $(DRC_FULL_DIR)/$*.inputs.new; \
 	else \
 	  rm -f $(DRC_FULL_DIR)/$*.rc $(DRC_FULL_DIR)/$*.inputs; \
