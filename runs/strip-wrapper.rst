@@ -138,6 +138,63 @@ views as before.
    drop ``VSS``, block + top (mV)                0.754 + 5.771           0.754 + 5.880
    ============================================  ======================  ======================
 
+The slow corner of function mode from run 90, Liberty view against flat:
+
+   ================  ==========  ==========  =======  =========  =========  =======  ======
+   interface         setup view  setup flat  diff ps  hold view  hold flat  diff ps  result
+   ================  ==========  ==========  =======  =========  =========  =======  ======
+   cpu_rx            +4.369      +4.369      +0.0     +1.088     +1.083     +5.2     pass
+   cpu_tx            +3.610      +3.610      +0.2     +1.993     +1.994     -0.7     pass
+   cpu_rx_credit     +3.983      +3.983      +0.0     +2.349     +2.348     +0.7     pass
+   cpu_tx_credit     +5.316      +5.317      -1.8     +1.175     +1.173     +1.6     pass
+   dma_rx            +4.670      +4.673      -2.7     +1.059     +1.054     +5.0     pass
+   dma_tx            +3.817      +3.817      +0.3     +2.027     +2.028     -0.3     pass
+   dma_rx_credit     +4.332      +4.332      -0.6     +2.058     +2.058     +0.1     pass
+   dma_tx_credit     +5.119      +5.120      -0.4     +1.232     +1.232     +0.3     pass
+   sdram_rx          +4.526      +4.529      -3.4     +1.246     +1.240     +5.5     pass
+   sdram_tx          +3.432      +3.434      -1.6     +2.171     +2.172     -1.3     pass
+   sdram_rx_credit   +3.933      +3.933      +0.4     +2.374     +2.375     -0.6     pass
+   sdram_tx_credit   +4.983      +4.989      -5.7     +1.482     +1.476     +5.1     pass
+   flash_rx          +4.364      +4.364      -0.6     +1.386     +1.383     +2.9     pass
+   flash_tx          +3.562      +3.562      +0.1     +2.203     +2.204     -0.9     pass
+   flash_rx_credit   +4.069      +4.070      -1.2     +2.290     +2.290     +0.3     pass
+   flash_tx_credit   +4.874      +4.877      -2.5     +1.511     +1.509     +2.3     pass
+   bridge_rx         +4.509      +4.569      -60.5    +1.047     +1.047     +0.3     miss
+   bridge_tx         +3.280      +3.279      +1.0     +2.378     +2.380     -1.8     pass
+   bridge_rx_credit  +3.736      +3.735      +1.0     +2.514     +2.514     -0.5     pass
+   bridge_tx_credit  +5.213      +5.214      -1.1     +1.175     +1.175     +0.2     pass
+   cfg_request       +16.799     +16.797     +1.6     +0.892     +0.902     -9.7     pass
+   cfg_response      +18.049     +18.051     -2.0     +0.665     +0.663     +1.7     pass
+   ================  ==========  ==========  =======  =========  =========  =======  ======
+
+The clock table of the same run:
+
+   =====  ===============  =======  ========  =====  =========  =====  =======  ======
+   mode   corner           clock    partners  mean   port regs  mean   diff ps  result
+   =====  ===============  =======  ========  =====  =========  =====  =======  ======
+   func   slow_1p08V_125C  clk      810       2.522  808        2.492  +29.8    pass
+   func   slow_1p08V_125C  cfg_clk  82        0.554  67         0.557  -3.1     pass
+   func   typ_1p20V_25C    clk      810       1.577  808        1.566  +11.6    pass
+   func   typ_1p20V_25C    cfg_clk  82        0.344  67         0.348  -4.2     pass
+   func   fast_1p32V_m40C  clk      810       1.058  808        1.052  +5.8     pass
+   func   fast_1p32V_m40C  cfg_clk  82        0.227  67         0.234  -6.8     pass
+   shift  slow_1p08V_125C  clk      810       2.522  808        2.492  +29.8    pass
+   shift  slow_1p08V_125C  cfg_clk  82        0.554  67         0.557  -3.1     pass
+   shift  typ_1p20V_25C    clk      810       1.577  808        1.566  +11.6    pass
+   shift  typ_1p20V_25C    cfg_clk  82        0.344  67         0.348  -4.2     pass
+   shift  fast_1p32V_m40C  clk      810       1.058  808        1.052  +5.8     pass
+   shift  fast_1p32V_m40C  cfg_clk  82        0.227  67         0.234  -6.8     pass
+   =====  ===============  =======  ========  =====  =========  =====  =======  ======
+
+The drop of both levels (runs 75 and 90):
+
+   ======  ======  =========  =========  =========  =====  =========  ======
+   rail    feeds   block mV   top mV     sum mV     limit  top limit  result
+   ======  ======  =========  =========  =========  =====  =========  ======
+   VDD     745     0.651      5.884      6.535      36.0   35.3       pass
+   VSS     738     0.754      5.880      6.634      36.0   35.2       pass
+   ======  ======  =========  =========  =========  =====  =========  ======
+
 Every other interface stays within the band of -50 to +10 ps at every
 corner and in both modes. ``bridge_rx`` setup at the slow corner stays
 outside it, by the cause given in the record *Integration trial noc_strip*,

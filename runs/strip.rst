@@ -163,7 +163,9 @@ capacitance kept), both modes, three corners, the limits' uncertainty and
 5% derates, and the block's 10 exceptions of function mode (8 of shift)
 carried up under ``u_router``. The same script, with the block as its view,
 gives the Liberty side; it reproduces sign-off's top slack on every flit
-interface to 0.1 ps. The slow corner of function mode from run 81:
+interface to 0.1 ps. The slow corner of function mode from run 81 follows,
+and the second layout's tables (run 90) are in the record *Trial top level,
+second layout*:
 
    ================  ==========  ==========  =======  =========  =========  =======  ======
    interface         setup view  setup flat  diff ps  hold view  hold flat  diff ps  result
