@@ -11,7 +11,9 @@ noc_router release notes
 the base, its late changes, the eight-connection derivative, the 150 MHz
 speed grade, the power recovery revision and the revision with deadlines
 from arrival, and from release 1.6 with the integration trial
-``noc_strip``, a top level that reads the base's views. A release is one
+``noc_strip``, a top level that reads the base's views. From release 1.7
+``make drc-full`` runs the kit's whole DRC deck on every GDS of the
+release clone. A release is one
 commit. A fresh clone of it with an empty
 build folder is rebuilt and signed off by ``make signoff
 SIGNOFF_FLAGS=--release THREADS=8`` (from release 1.5 ``make -j2 signoff
@@ -22,7 +24,121 @@ of their routed netlists shows. Releases are listed newest first, and the run
 numbers are those of the run table (`Runs of noc_router
 <../runs/README.rst>`__).
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Release 1.7 is commit 8d53cdf. It keeps the eight databases of release 1.6
+as they were and lays out the integration trial again, with its partners'
+reset synchronisers behind a wrapper of their own and its TopMetal2 strap
+places taken from the block's views. It adds three checks that a chip team
+asks for before tapeout: the kit's whole DRC deck on every GDS (``make
+drc-full``), a proof of the ten ECC flags' next states against the RTL in
+every database's checks, and the TopMetal2 spacing of the kit's rule TM2.bR
+in the strip's checks. A fresh clone of it, with an empty build folder and
+beside the locked limits and testbench, was rebuilt and signed off by
+``make -j2 signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=7``. The
+first invocation lost the sign-off of the first late change to the
+machine's out-of-memory killer, because full-deck runs were going beside
+it. The second, in the same clone and build folder, found every layout up
+to date, redid every check and whole sign-off in 111 minutes and exited
+with 0. All nine configurations gave SIGNOFF PASS with nothing open, and
+the lock check and the record check passed in each. The routed netlists
+and DEFs of the eight databases were identical to release 1.6's, each
+block's GDS equal to release 1.6's apart from the dates of its headers,
+and the strip's netlist equal to its recorded run 90 (a23e4cee99c2).
+In the same clone, ``make drc-full``'s run of each database, started as
+that database's sign-off passed, ran the kit's main and extra rules on
+every GDS, 862 rules each, and found no marker on any of the nine, and
+``make drc-full`` then summed the runs (runs 91 and 92, run record `Release 1.7
+<../runs/release-1.7.rst>`__, figures in `Sign-off figures of release 1.7
+<../runs/release-1.7-summary.rst>`__).
+
+The strip's release figures are given below. Its targets are those of
+section 2.
+
+.. table:: Release 1.7, the integration trial
+
+   =========================================  ==========================================
+   figure                                     value
+   =========================================  ==========================================
+   func setup, slow / typical / fast          +1.709 / +2.466 / +2.836 ns
+   func hold, slow / typical / fast           +0.237 / +0.131 / +0.065 ns
+   shift setup, slow                          +1.926 ns
+   cells, synthesized / placed                899 / 4,773
+   die                                        5.25 mm2 (4,097.28 x 1,281.42 um)
+   output payload, idle latency               8,533 Mbit/s, 9 cycles
+   workload power, typical                    124.31 mW, the block's 113.11 mW in it
+   drop of both levels, VDD / VSS             6.535 / 6.634 mV (limit 36 mV)
+   partner clock less port registers,         +29.8 / +11.6 / +5.8 ps
+   ``clk``, slow / typical / fast
+   views against flat timing                  within the band on every interface but
+                                              ``bridge_rx`` setup at slow (-60.5 ps)
+   TopMetal2 spacing, smallest gap            15 um (5 um required)
+   routed netlist, SHA-256                    a23e4cee99c2
+   =========================================  ==========================================
+
+Closed in release 1.7:
+
+- **Whole DRC deck.** The kit's extra rules had never run on a database.
+  They ran on every GDS of release 1.7, whose block layouts equal release
+  1.6's, and on release 1.6's own GDS of the base and the strip: 862 rules
+  each, no marker, so there was no finding to fix. The block is delivered without fill, which the chip adds,
+  so the density rules are not run (run record `Whole DRC deck of every
+  database <../runs/full-deck.rst>`__).
+- **ECC flags.** The next states of ``single_error_q`` and
+  ``double_error_q`` of the five input stages are proved equal to the RTL
+  in every database's synthesized netlist, registers paired, on both
+  designs cut at the registers that feed the input stages: 10 of 10 in
+  each, exit 0 (run 87, run record `Proof of the ECC flag points
+  <../runs/flag-proof.rst>`__). Across the whole netlist with paired
+  registers the equivalence tool gave no answer in two attempts.
+- **TopMetal2 spacing.** The strip's checks measure the kit's TM2.bR on its
+  final GDS, straps, via landings and pins: 26 wide lines, smallest gap
+  15 um, no place under 5 um; two 10 um lines 4 um apart over 60 um fail as
+  they must (run 88, run record `TopMetal2 spacing of noc_strip
+  <../runs/tm2-spacing.rst>`__).
+- **The trial's fixes.** The partners' reset synchronisers stand behind
+  ``strip_reset_sync``, and the strap places come from the block's abstract
+  and the feed model, with the row height from the site. The straps came
+  out byte-identical, and the strip's recorded whole run passed again (run
+  90, run record `Trial top level, second layout
+  <../runs/strip-wrapper.rst>`__).
+
+The flow's equivalence runs with ``mode: replace`` (synthesized, placed and
+routed netlists and the late changes) prove the netlist equal to the RTL at
+every output (442 ports, 434 with ``scan_out`` taken off) and at the 3,980
+input pins of the 15 SRAMs, in every cycle and for every input sequence,
+with registers free and scan held off. No ECC flag reaches an output or an
+SRAM pin. Each feeds only its own 16-bit error counter, which is read on
+``cfg_rdata``, so these runs prove that every read of an error counter
+returns the RTL's count, which rules out any flag fault that changes a
+count. They prove nothing about the flags at the macro inputs, and a flag
+wrong only where it cannot change its count (the count at 0xFFFF, or the
+register port writing the counter in that cycle) lies outside them. The
+new proof covers those cases on the synthesized netlists, and sign-off's
+``equiv`` check carries each synthesized netlist to the routed one register
+by register.
+
+Open in release 1.7, besides what section 5.2 and the README list:
+
+- The base's view reads ``bridge_rx`` setup 60.5 ps below flat timing at
+  the slow corner, 11 ps past the band, for the cause given in release
+  1.6; only a buffer at each pin inside the block would close it (listed
+  in ``signoff/pending``).
+- Control mutants 95 and 104 of the strip's bench survive, since the block
+  hides the register partner's synchroniser bypass and request level at
+  the pins; the partner reset bench of the project's checks catches both.
+- The flag proof pairs registers only within the input stages, and
+  sign-off's ``rtl`` check still lists the ten next states as left on
+  random runs, since it does not read the project's proof.
+- The TopMetal2 spacing is measured one edge pair at a time, so a notched
+  strap edge could hide a run over 50 um.
+- The release build ran ``make signoff`` twice in its clone, as above, and
+  ``make handoff`` was not run in it; the hand-off views of release 1.6
+  stand, and the base's, which the strip reads, were rebuilt by ``make
+  signoff``.
+
+2 Release 1.6
 =============
 
 Release 1.6 is commit 8dddd73. It adds the integration trial ``noc_strip``
@@ -83,7 +199,7 @@ in scan mode, pin order, antenna and the heavily loaded bridge inputs
 (integration notes, sections 4, 7 and 13). Design review rows I1 to I4 are
 in, each with the run or test that covers it.
 
-Open in release 1.6, besides what section 4.2 and the README list:
+Open in release 1.6, besides what section 5.2 and the README list:
 
 - The base's view reads ``bridge_rx`` setup 56.1 ps below flat timing at
   the slow corner, 6 ps past the band, because four block inputs carry
@@ -99,7 +215,7 @@ Open in release 1.6, besides what section 4.2 and the README list:
   grade and both revisions are made by the new method but no top level has
   read them.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
 Release 1.5 is commit 06d0e05. It adds the revision with deadlines from
@@ -121,7 +237,7 @@ then built the views of all seven hand-off databases in the same clone
 
 The revision's release figures are given below beside the power recovery
 revision's, from the same release run. Its targets are the base's (section
-4.1) with a ceiling of 120,000 cells, an outline of 5.0 to 6.2 mm2 and no
+5.1) with a ceiling of 120,000 cells, an outline of 5.0 to 6.2 mm2 and no
 power goal.
 
 .. table:: Release 1.5, power recovery revision and revision with deadlines from arrival
@@ -162,9 +278,9 @@ after three stamp counter wraps; the workload makes no stamp read; the
 testbench copy takes 42.7 s in the four-state simulator; the revision's
 cells exceed the plan's estimate, leaving 2.6% of growth in its outline;
 idle power of both revisions is not measured. What stays open otherwise is
-listed in section 4.2 and in the README.
+listed in section 5.2 and in the README.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 is commit 57bd81f. It adds the power recovery revision
@@ -184,7 +300,7 @@ run record `Release 1.4 <../runs/release-1.4.rst>`__, figures in `Sign-off
 figures of release 1.4 <../runs/release-1.4-summary.rst>`__).
 
 The revision's release figures are given below beside the base's, from the
-same release run. Its targets are the base's (section 4.1) with the
+same release run. Its targets are the base's (section 5.1) with the
 workload power at most 101.8 mW.
 
 .. table:: Release 1.4, base and power recovery revision
@@ -223,9 +339,9 @@ trees (526 in the base and its changes, 501 in the derivative, 539 in the
 grade), the revision's idle power is not measured because the testbench has
 no run without traffic, and sizing recovery is not in the flow because it
 broke electrical limits at sign-off. What stays open otherwise is listed in
-section 4.2 and in the README.
+section 5.2 and in the README.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is commit 2f28d32. It adds the 150 MHz speed grade
@@ -245,7 +361,7 @@ grade's included, in the same clone (run 48, run record `Release 1.3
 <../runs/release-1.3-summary.rst>`__).
 
 The grade's release figures are given below beside the base's, from the
-same release run. Its target table is in section 4.1.
+same release run. Its target table is in section 5.1.
 
 .. table:: Release 1.3, base and speed grade
 
@@ -278,7 +394,7 @@ closed without it. Open: the testbench is given its router period ahead of
 sign-off's rounded one, and the grade keeps no margin for a patch of its
 routed database (listed below). What stays open otherwise is unchanged.
 
-4.1 Targets against results
+5.1 Targets against results
 ---------------------------
 
 The tables of this section give every target at release 1.3, and the
@@ -416,7 +532,7 @@ either. Each sign-off run lists its undecided points in
 of its 33,499 points against the RTL (9,685 of 9,695 next states), and all
 9,695 registers against its synthesized netlist.
 
-4.2 Closed and open
+5.2 Closed and open
 -------------------
 
 What was closed and what stayed open at release 1.3 is listed below. The
@@ -463,10 +579,10 @@ Open, with the reason:
   guaranteed queue that fills behind a stalled receiver closes its input's
   window; the router's own outputs towards another router).
 - The planned size: 47,597 logic cells against the first estimate of 30,000
-  (section 4.1).
+  (section 5.1).
 - Equivalence with the RTL is proved at all but ten compare points in every
   database, the derivative's and the grade's included. The next states of
-  the ten ECC error flags rest on random runs (section 4.1).
+  the ten ECC error flags rest on random runs (section 5.1).
 - The clock figures of backlog promotion in metal are not equal to the
   base's, although the clock's cells and wires are: the new wires' coupling
   puts the mean ``clk`` insertion 3.9 ps later at the slow corner and the
@@ -517,7 +633,7 @@ Other listed differences:
   approved for it needs a new layout of the grade (specification, section
   12.2).
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is commit 49b9bf5. It adds backlog promotion made in metal alone
@@ -567,9 +683,9 @@ review rows E1 to E5. The specification says why the credit reserve can't
 be made in metal on this base and what spares would let it. Open: the metal
 change's clock figures are 3.9 ps (insertion, slow) and 4.0 ps (skew) above
 the base's rather than equal, and its route rerouted two held signal nets
-(section 4.2). What stays open otherwise is unchanged and listed there.
+(section 5.2). What stays open otherwise is unchanged and listed there.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit 0f9726e. It adds the eight-connection derivative
@@ -588,7 +704,7 @@ derivative in the same clone (run 32, run record `Release 1.1
 <../runs/release-1.1-summary.rst>`__).
 
 The derivative's release figures are given below beside the base's, from
-the same release run. Its target table is in section 4.1.
+the same release run. Its target table is in section 5.1.
 
 .. table:: Release 1.1, base and derivative
 
@@ -619,9 +735,9 @@ whole sign-off, its bench at eight connections with its own mutants and
 coverage, the late changes' patched copies at eight connections, its
 hand-off views and design review rows D1 to D3. The derivative's layout
 stages time with sign-off's cell Liberty and the LEF's via resistance.
-What stays open is listed in section 4.2 and holds for both levels.
+What stays open is listed in section 5.2 and holds for both levels.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit 4374658. A fresh clone of it with an empty build
@@ -639,7 +755,7 @@ the base and of the database with both changes in the same clone.
 The release figures of each database are given below. Slack is the worst of
 each mode and corner, extracted, with 5% OCV, and equivalence is the routed
 netlist against its own RTL (base, or the RTL with the changes applied). In
-every database ten registers rest on random runs, as section 4.1 explains.
+every database ten registers rest on random runs, as section 5.1 explains.
 
 .. table:: Release 1.0 by database
 
@@ -662,11 +778,11 @@ every database ten registers rest on random runs, as section 4.1 explains.
    routed netlist, SHA-256             8a283f44c56c        c633be38d747        4786505d0a57
    ==================================  ==================  ==================  ==================
 
-What is closed and what stays open is listed in section 4.2. Neither late
+What is closed and what stays open is listed in section 5.2. Neither late
 change is approved yet, so the base is the database to integrate until they
 are (integration notes, section 8).
 
-8 RTL freeze
+9 RTL freeze
 ============
 
 The RTL is frozen at commit de58087. The outline it gives is 4,008.48 by

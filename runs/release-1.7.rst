@@ -95,3 +95,50 @@ of release 1.6, and the strip's to its recorded run 90 (synthesized netlist
    deadlines from arrival     746dd5b5f82a      6dce270340fe      1.6, equal
    integration trial          a23e4cee99c2      9d19e52c72ed      run 90, equal
    =========================  ================  ================  ======================
+
+4 Whole DRC deck
+================
+
+In the same clone, each database's full-deck run (``make
+drc-full-DATABASE``) was started as soon as that database's whole
+sign-off had passed and memory allowed, as record *Whole DRC deck of every
+database* describes, from 23:29 UTC to 04:20 UTC, and ``make drc-full`` was
+then run to build nothing new, find every run passed and unchanged, and
+sum them (run 92). The base's first run was stopped by the out-of-memory
+killer and run again, and three started runs were stopped by hand for
+memory and run again. The summary::
+
+   =====================  ====  =========  =======  =======  ==========
+   Database               drc   Rules run  Markers  Minutes  Max RSS GB
+   =====================  ====  =========  =======  =======  ==========
+   noc_router             PASS  862        0        140      8.0
+   noc_router_eco1        PASS  862        0        59       4.2
+   noc_router_eco2        PASS  862        0        62       4.2
+   noc_router_eco1_metal  PASS  862        0        66       4.2
+   noc_router_c8          PASS  862        0        165      9.1
+   noc_router_f150        PASS  862        0        64       4.2
+   noc_router_lp          PASS  862        0        67       4.2
+   noc_router_ts          PASS  862        0        76       5.7
+   noc_strip              PASS  862        0        10       3.9
+   =====================  ====  =========  =======  =======  ==========
+
+   drc-full: PASS 9 databases, the kit's main and extra rules, no marker
+
+5 Continuous integration
+========================
+
+``.ci/run`` was not run on a clean clone for this release, because the
+machine's memory was taken by the full-deck runs until the end of the
+session. The changes that CI reads since release 1.6 are the strip's RTL,
+configuration and bench list, whose sign-off bench, mutant and coverage
+checks passed in the recorded whole run 90 and in the release's.
+
+6 Not run
+=========
+
+- ``make handoff``: the views of release 1.6 stand, and the base's, which
+  the strip reads, were rebuilt by ``make signoff``.
+- Density, the inside of the SRAMs in DRC and LVS (black boxes), and at
+  the strip the block's interior, passed in the block's own run.
+- The stricter antenna deck on the strip's GDS.
+- Idle power of both revisions, for which the testbench has no run.
