@@ -1,6 +1,6 @@
 --- a/tb/noc_router_tb.sv
 +++ b/tb/noc_router_tb.sv
-@@ -224,6 +224,8 @@
+@@ -242,6 +242,8 @@
    // Departure times of each guaranteed queue, for the token check
    fifo #(longint) departures [NPORT][MAXCONN];
    fifo #(longint) arrivals   [NPORT][MAXCONN];
@@ -9,7 +9,7 @@
    int     check_rate  [NPORT][MAXCONN];
    int     check_burst [NPORT][MAXCONN];
    bit     check_on    [NPORT][MAXCONN];
-@@ -360,6 +362,7 @@
+@@ -393,6 +395,7 @@
    function automatic void forget(int p, int q);
      departures[p][q].clear();
      arrivals[p][q].clear();
@@ -17,7 +17,7 @@
    endfunction
  
    // Latency and token bound of one departure
-@@ -379,20 +382,31 @@
+@@ -412,20 +415,31 @@
        return;
      end
      q = int'(e[7:4]);
@@ -52,7 +52,7 @@
          if (longint'(n - j) * ONE > allowed) begin
            fail($sformatf("input %s queue %0d sent %0d flits in %0d cycles, bound %0d + %0d/65536 a cycle",
                           port_name(item.input_port), q, n - j, window + 1,
-@@ -485,6 +499,8 @@
+@@ -576,6 +590,8 @@
      item.conn       = id;
      item.sent       = cycle;
      expected[o][e[15:12]].push(item);
@@ -61,7 +61,7 @@
    endtask
  
    // ==========================================================================
-@@ -778,6 +794,8 @@
+@@ -875,6 +891,8 @@
        for (int q = 0; q < maxconn; q++) begin
          departures[p][q].clear();
          arrivals[p][q].clear();
@@ -70,7 +70,7 @@
          check_on[p][q]    = 0;
          check_rate[p][q]  = 0;
          check_burst[p][q] = 1;
-@@ -831,6 +849,7 @@
+@@ -940,6 +958,7 @@
        for (int q = 0; q < maxconn; q++) begin
          departures[p][q] = new;
          arrivals[p][q]   = new;
@@ -80,7 +80,7 @@
      flush_bench();
 --- a/tb/noc_router_tests.svh
 +++ b/tb/noc_router_tests.svh
-@@ -203,28 +203,63 @@
+@@ -206,28 +206,63 @@
        fail("R3 messages lost");
    endtask
  
@@ -152,7 +152,7 @@
    endtask
  
    // Burst of 1 at rates 1.0 and 0.5
-@@ -1108,7 +1143,8 @@
+@@ -1524,7 +1559,8 @@
        gap = departures[p][q].at(j) - departures[p][q].at(j - 1);
        if (gap > 1)
          spaced = 1;

@@ -76,7 +76,7 @@
        if (offset < 9'h010) begin
 --- a/tb/noc_router_tb.sv
 +++ b/tb/noc_router_tb.sv
-@@ -877,11 +877,15 @@
+@@ -987,11 +987,15 @@
        "r_resets":  test_review_resets();
        "review":    test_second_review();
        "ecc":       test_ecc();
@@ -91,8 +91,8 @@
        "buckets":   test_buckets();
 +      "reserve":   test_reserve();
        "random":    test_random();
+       "first":     test_first_access();
        default:     fail($sformatf("unknown test %s", test_name));
-     endcase
 --- a/tb/noc_router_tests.svh
 +++ b/tb/noc_router_tests.svh
 @@ -12,6 +12,12 @@
@@ -118,7 +118,7 @@
      // Every input reaches every output, guaranteed and best effort
      for (int p = 0; p < ports; p++)
        for (int o = 0; o < ports; o++) begin
-@@ -305,6 +314,7 @@
+@@ -308,6 +317,7 @@
        end
        partner_offset = offset;
        restart();
@@ -126,7 +126,7 @@
        for (int p = 0; p < ports; p++)
          if (held[p] != gsize)
            fail($sformatf("R8 offset %0d: %s partner holds %0d credits", offset, port_name(p), held[p]));
-@@ -971,6 +981,7 @@
+@@ -1363,6 +1373,7 @@
      // Credit pulse and grant in one cycle
      set_receiver(0, 1, 0, 0);
      restart();
@@ -134,7 +134,7 @@
      connect_guaranteed(1, 0, 0, 0, 1, ONE, 8, 20);
      connect_best_effort(2, 0, 0, 2);
      settle();
-@@ -1039,6 +1050,7 @@
+@@ -1455,6 +1466,7 @@
      longint start;
      quiet_receivers();
      restart();
@@ -142,7 +142,7 @@
      reg_write(12'h000, 32'h3301);
      reg_write(12'h001, 32'h4013);
      for (int f = 0; f < 4; f++)
-@@ -1067,6 +1079,7 @@
+@@ -1483,6 +1495,7 @@
      pool[1]      = 4;
      no_return[1] = 1;
      restart();
@@ -150,7 +150,7 @@
      connect_best_effort(0, 5, 1, 5);
      settle();
      $display("model: dma partner reset alone, outside the specification");
-@@ -1280,3 +1293,85 @@
+@@ -1761,3 +1774,85 @@
      drain();
      $display("random: seed %0d, %0d flits", seed, sent_count[0] + sent_count[1] + sent_count[2] + sent_count[3] + sent_count[4]);
    endtask
