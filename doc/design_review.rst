@@ -71,11 +71,13 @@ arrival (section 10).
                                                                                                           a sender that breaks the rule
                                                                                                           stalls only its own input, the
                                                                                                           other four keep 0.51 at rate 0.5)
-   S2    Slack counts from becoming head, so a      medium    Closed by the revision with deadlines       bench ``review`` (the last flit of
-         burst of flits in one queue leaves far               from arrival, which keeps each flit's       the eight-flit burst leaves 11
-         later than arrival plus deadline.                    stamp in a fourth macro (section 10).       cycles past its deadline; on the
-                                                              Open for every other database, whose        revision it leaves within it)
-                                                              80-bit word has two spare bits.
+   S2    Slack counts from becoming head, so a      medium    None in the base, which misses the rule: a  bench ``review``
+         flit behind others of its queue loses the            stamp for every queued flit fits neither    (``review_arrival_order``: on the
+         time it waits, and flits of two inputs               the two spare bits of the 80-bit word nor   base the SDRAM flit of cycle 2404
+         with one deadline are not ordered by                 the cell ceiling (specification, section    leaves after the CPU flit of cycle
+         arrival.                                             11). The revision with deadlines from       2463, a listed fail; on the
+                                                              arrival keeps each flit's stamp in a        revision all ten SDRAM flits leave
+                                                              fourth macro (section 10).                  first)
    S3    A receiver that returns one credit every   medium    A second registered bit per output (more    bench ``review`` (slow receiver,
          three cycles takes offer slots from                  than one credit). An input treats an        other connection keeps rate 0.6)
          other connections of the same input.                 output with one credit as busy while an
@@ -420,11 +422,10 @@ revision's testbench copy that holds them, and model variants by
                                                                                                           cycle)
    ====  =========================================  ========  ==========================================  ==================================
 
-Row S2 of section 2 is closed by this revision: the eight-flit burst of the
-``review`` run now leaves within its deadline where the rates allow (bench
-``review`` on the revision). It stays open for the base, its late changes,
-the derivative, the grade and the power recovery revision, which keep the
-slack from becoming head.
+Row S2 of section 2 is closed by this revision alone. In
+``review_arrival_order`` all ten SDRAM flits leave before the first CPU
+flit, and the eight-flit burst with deadline 20 beside an SDRAM stream
+leaves within its deadline (bench ``review`` on the revision).
 
 11 Review of the integration trial
 ==================================

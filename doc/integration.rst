@@ -546,8 +546,11 @@ and the revision's feed points are where they cross its TopMetal1 straps
 sign-off's timer does (49.21 mW, against 72.44 mW by access count). The
 top level's clock plan takes the insertion and skew above. The block's
 timing views were written one corner a session, and no top-level session
-has read them. Neither late change is applied to the revision, and design
-review row S2 is closed only in it.
+has read them. Neither late change is applied to the revision. It is the
+only database that grants guaranteed flits by arrival plus relative
+deadline, as the function asks. The base, its late changes and the other
+databases count each slack from the cycle in which the flit becomes head
+(specification, section 11).
 
 13 Integration trial
 ====================

@@ -281,8 +281,16 @@ follows.
 Every flit port is registered directly at the pins: the link register on the
 rx side and the output register on the tx side.
 
-6 Grant order with deadlines from arrival
-=========================================
+6 Grant order by deadline
+=========================
+
+In the base and its variants a guaranteed flit's slack starts at its
+queue's relative deadline in the cycle in which the flit becomes head (the
+specification, section 3.3). Guaranteed flits are therefore granted in the
+order of arrival plus relative deadline only where each arrived at an empty
+queue. A flit that waited behind others of its own queue competes as if it
+had arrived when the flit before it left. This misses the function's rule,
+and the specification lists it (section 11).
 
 The revision with deadlines from arrival (``noc_router_ts``) keeps the
 ports, timing and outcomes above, and changes only the order in which

@@ -268,13 +268,15 @@ least one whole token (tokens >= 1.0), and its output has a credit available
 (section 3.5). A flit without tokens waits even when its output is idle.
 
 Each guaranteed head carries its slack to the deadline, a 17-bit signed count.
-A flit's arrival time, for the regulator, is the cycle in which it becomes the
-head of its queue, which is its arrival at the router when the queue was
-empty. The slack is loaded with the programmed relative deadline (16 bits, in
-cycles) when the head appears, falls by one each cycle, and saturates at its
-most negative value, so a head that waits long for tokens never wraps. When a
-queue with two or more flits is granted, its next head is known at once and
-its slack is loaded with the relative deadline.
+The slack is loaded with the programmed relative deadline (16 bits, in
+cycles) in the cycle in which the flit becomes the head of its queue, falls by
+one each cycle, and saturates at its most negative value, so a head that waits
+long for tokens never wraps. When a queue with two or more flits is granted,
+its next head is known at once and its slack is loaded with the relative
+deadline. The deadline therefore counts from a flit's arrival at the router
+only when the flit arrives at an empty queue. A flit that arrives behind
+others of its queue loses the time that it waits behind them, which misses
+the function's rule of arrival time plus relative deadline (section 11).
 
 3.4 Allocator
 -------------
@@ -847,9 +849,26 @@ These cases are open and are listed in the design review table.
   therefore get at most 7/10 of the link (2/10 at the reset value) while the
   receiver's best-effort queue is blocked. Cascaded routers would need a
   wider field.
-- A head's slack counts from the cycle it becomes head, not from its arrival
-  at the router. A burst of flits in one guaranteed queue therefore can finish
-  later than its arrival plus the relative deadline.
+- The base misses the function's rule that each guaranteed head carries its
+  arrival time plus the relative deadline, because its slack counts from the
+  cycle in which the flit becomes head (section 3.3). Flits of two inputs
+  with one deadline are therefore not ordered by arrival. In the testbench's
+  case ``review_arrival_order``, ten SDRAM flits that arrive 60 cycles ahead
+  of ten CPU flits alternate with them on the DMA output once its receiver
+  returns credits. The bench run ``review`` fails on the base, both late
+  changes, backlog promotion in metal, the derivative, the grade and the
+  power recovery revision, and the pending list holds it for each. Their coverage and mutant checks,
+  which need every run to pass, are not judged while it fails.
+- Counting from arrival needs the arrival time of every queued flit. A queue
+  of 32 holds 31 flits behind its head, and each needs a stamp as wide as the
+  16-bit relative deadline to give its exact slack when it becomes head,
+  2,976 bits an input. The 78-bit flit leaves 2 bits of the 80-bit SRAM word
+  free, so 14 bits of each of the 930 queued flits would stand in flip-flops
+  (13,020 of them), more than the 12,403 cells left under the ceiling of
+  60,000 before any write enable, read multiplexer or read-ahead. The base
+  therefore keeps this miss. The revision with deadlines from arrival
+  (section 14) meets the rule with a fourth SRAM at each input and a ceiling
+  of its own.
 - Slack saturates at -65,536. Two heads that both wait that long for one
   output are ordered by the tie rule, so the lower input wins every credit
   until its queue drains. This needs a receiver that returns no credit for
