@@ -75,16 +75,18 @@ section 1.
   It may leave reset one cycle before or after the router.
 - A sender asserts ``P_rx_valid`` only while it holds a credit from the
   router. It starts with no credit.
-- A sender keeps K = 7 credits back from best effort. It sends a best-effort
-  flit only while it holds more than 7 credits, and guaranteed flits down to
-  its last credit.
+- A sender keeps K = 4 + *p* credits back from best effort, with *p* its
+  cycles from a pulse on its pins to its next flit there (K = 7 for a
+  partner with registers at its pins). It sends a best-effort flit only while
+  it holds more than K credits, and guaranteed flits down to its last
+  credit.
 - A guaranteed flit never waits behind a best-effort flit at the sender.
 - A sender classes each flit by the router's connection table entry for its
   ID. Software programs the router's table and the sender's classes from one
   table (section 5).
 - A sender shapes each guaranteed connection to the rate and burst programmed
-  in the router, and software keeps that burst at 25 flits or fewer (the
-  guaranteed queue of 32 less K).
+  in the router, and software keeps that burst at or below the guaranteed
+  queue of 32 less K (25 flits for K = 7).
 - A receiver returns one pulse on ``P_tx_credit`` for each free slot of its
   own pool. It starts returning them four cycles after its own reset ends, so
   that the router, whose reset may end a cycle earlier or later, loses no
@@ -98,9 +100,7 @@ K covers the credit loop. The router returns the credit of a flit that is on
 its rx pins in cycle 0 as a pulse on ``P_rx_credit`` in cycle 4. A partner
 with registers at its pins counts the pulse in cycle 5, selects its next flit
 in cycle 6 and drives it onto the pins in cycle 7, so each credit carries one
-flit every 7 cycles (the specification, section 4.2). A partner
-that takes more than three cycles from the pulse on its pins to its next flit
-on them needs a larger K, 4 plus its own cycles.
+flit every 7 cycles (the specification, section 4.2).
 
 With these rules a best-effort backlog takes an input's credit window down to
 K and no lower, so the guaranteed connections of that input keep their rates.

@@ -75,9 +75,10 @@ that breaks them can close only its own input's window.
 On ``P_tx_*`` the router sends a flit only while it holds a credit from the
 receiver. Its credit counter for each output starts at zero after reset and
 counts the receiver's pulses from the one sampled at K3, so the receiver's
-pool size needs no setting in the router. The receiver must start returning
-credits four cycles after its own reset ends, and must be reset with the
-router domain.
+pool size needs no setting in the router. A receiver's pool holds at most 511
+flits, the range of the output's 9-bit credit counter. The receiver must start
+returning credits four cycles after its own reset ends, and must be reset with
+the router domain.
 
 Flits of one connection leave in the order in which they arrived. Flits of
 different connections may interleave on an output. Connection IDs are local to
@@ -103,7 +104,7 @@ These pins are on the west edge.
    ``cfg_addr``     in    12     word address
    ``cfg_wdata``    in    32     write data
    ``cfg_ack``      out   1      acknowledge
-   ``cfg_rdata``    out   32     read data, valid while ``cfg_ack`` is high
+   ``cfg_rdata``    out   32     read data, valid while ``cfg_ack`` is high; zero after a write
    ``cfg_error``    out   1      error flag, valid while ``cfg_ack`` is high
    ``scan_en``      in    1      scan shift enable
    ``scan_mode``    in    1      test mode
@@ -126,7 +127,10 @@ low. The ``cfg_clk`` edge that takes a request is the first rising edge at
 which ``cfg_req`` is high while the port is idle. ``cfg_ack`` then rises at the
 third rising ``cfg_clk`` edge after the fifth rising ``clk`` edge that follows
 the taking edge, so a read or write takes about six ``cfg_clk`` cycles, and
-about ten with the return to zero.
+about ten with the return to zero. The access is on the register bus in the
+``clk`` cycle that starts at the third rising ``clk`` edge after the taking
+edge, its register-bus cycle. A read returns the state of that cycle, and a
+write takes effect at the ``clk`` edge that ends it.
 
 After a reset the port first takes a request at edge D3 of the
 specification's reset timing (section 5.2), counted as follows. The
@@ -183,7 +187,9 @@ specification, section 2.1, gives every register range and value that follows
    =======  ===========  ==============================================================
    0        valid        1: flits with this incoming ID are accepted, 0: they are dropped
    1        guaranteed   1: guaranteed connection, 0: best effort
-   7:4      queue        guaranteed queue index, below ``NUM_CONN``
+   7:4      queue        guaranteed queue index, below ``NUM_CONN``. Several entries may name
+                         one queue. Their flits then share its bucket, deadline and route
+                         and leave in arrival order, each with its entry's ``out_id``.
    10:8     be_port      output port of a best-effort connection, 0 to 4
    15:12    out_id       outgoing connection ID
    =======  ===========  ==============================================================
@@ -209,6 +215,9 @@ register 0x001 becomes the reserve itself.
                                flits only while its credit count is above this value
    ======  ======  ==========  ============================================================
 
+Best-effort flits to an output whose receiver's pool is at or below the
+reserve never leave.
+
 3.3 Refused writes
 ------------------
 
@@ -224,6 +233,12 @@ register 0x001 becomes the reserve itself.
    output port          value above 4, or the queue or its input pipeline holds a flit of that queue
    0x083, 0xE00         always (read-only)
    ===================  ============================================================================
+
+The input pipeline of a queue is its input's link and lookup registers. A
+flit in the link register belongs to the queue when the entry of its ID, in
+that cycle, is valid and guaranteed with that queue, and a flit in the
+lookup register when its lookup found that queue. Bit 8 of 0x023 + 4q and
+the refusal take the state of the register-bus cycle.
 
 4 Requests that meet
 ====================

@@ -300,11 +300,13 @@ if the queue held two or more flits, the debited count still holds a token,
 and its output passes the credit rule of section 3.5. A flit written in the
 cycle in which its queue's last flit is granted becomes head one cycle later.
 
-Eligibility for the offer register uses the token count that the bucket
-will hold in the grant cycle, with this cycle's debit and rate applied, and
-the non-empty flag and slack of the selection cycle. The output
-compares the slack that the offer registers hold. The round-robin pointer of
-every output starts after input 4, so input 0 is served first after reset.
+Eligibility for the offer register uses the token count that the bucket will
+hold in the grant cycle, with this cycle's debit and rate applied, and the
+non-empty flag of the selection cycle. Heads are ordered by the slack that
+each will have in the grant cycle, which the slack register already holds in
+the selection cycle. The offer register holds the slack that its head has in
+the grant cycle, and the output compares that slack. The round-robin pointer
+of every output starts after input 4, so input 0 is served first after reset.
 
 3.5 Crossbar and credit counters
 --------------------------------
@@ -679,12 +681,14 @@ uncertainty, about 6.0 ns, against 7.5 ns and the SRAM clock advance.
 ==============
 
 Two ECOs follow the routed base. Backlog promotion makes a guaranteed head
-whose queue is full eligible without tokens. The best-effort credit reserve
-lets an output send best-effort flits only while its credit count is above a
-programmed 3-bit value (reset value 2). The base keeps the registered full
-flags, the debit that stops at zero, spare cells in the allocator, regulators,
-crossbar and configuration block, and the reserved register address of the
-credit-reserve field, which reads zero in the base.
+whose queue is full eligible without tokens. A queue counts as full while its
+registered full flag is set in the selection cycle, so the next head that
+replaces a granted one is not promoted in that cycle. The best-effort credit
+reserve lets an output send best-effort flits only while its credit count is
+above a programmed 3-bit value (reset value 2). The base keeps the registered
+full flags, the debit that stops at zero, spare cells in the allocator,
+regulators, crossbar and configuration block, and the reserved register
+address of the credit-reserve field, which reads zero in the base.
 
 The best-effort credit reserve leaves each output a reserve of credits for
 guaranteed flits. The reserve is the value of register 0xE01 (bits 2 to 0,
