@@ -869,8 +869,12 @@ These cases are open and are listed in the design review table.
   2,976 bits an input. The 78-bit flit leaves 2 bits of the 80-bit SRAM word
   free, so 14 bits of each of the 930 queued flits would stand in flip-flops
   (13,020 of them), more than the 12,403 cells left under the ceiling of
-  60,000 before any write enable, read multiplexer or read-ahead. The base
-  therefore keeps this miss. The revision with deadlines from arrival
+  60,000 before any write enable, read multiplexer or read-ahead. Even a
+  code that packs the sorted stamps of one queue into the fewest bits needs
+  414 bits for 31 arrivals spread over the slack's range of 131,072 cycles,
+  so 10,570 flip-flops beyond the spare SRAM bits, which leaves 1,833 cells
+  for its coder and every read and write. The base therefore keeps this
+  miss. The revision with deadlines from arrival
   (section 14) meets the rule with a fourth SRAM at each input and a ceiling
   of its own.
 - Slack saturates at -65,536. Two heads that both wait that long for one

@@ -182,6 +182,11 @@ given.
                                                  +1.709              +0.065                        97,911
    92     whole DRC deck, release     8d53cdf    ..        ..        ..        ..        0         ..                    ``release-1.7.rst``,
           1.7 GDS, nine databases                                                                                        ``full-deck.rst``
+   93     bench with                  3fc5aa2    ..        ..        ..        ..        ..        ..                    ``arrival-order.rst``
+          ``review_arrival_order``,
+          seven RTL builds
+   94     whole sign-off, current     3fc5aa2    +0.635    0.000     +0.099    0         0         1,049,168 cells       ``arrival-order.rst``
+          testbench, nine databases
    =====  ==========================  =========  ========  ========  ========  ========  ========  ====================  =======================
 
 Synthesis slack is the synthesis tool's own, with ideal clocks and wires by
@@ -299,3 +304,12 @@ a build folder of its own from settings that were not yet committed
 (draft), with its hold at the fast corner as the flow reports it. Row 91
 is the second invocation of the release command in its clone, after the
 first lost a sign-off run to the out-of-memory killer.
+
+Row 93 is the review run on the base, both late changes, the derivative,
+the grade and the power recovery revision in Verilator, the base in the
+four-state simulator (all fail the new case), and the revision with
+deadlines from arrival in both (passes). Row 94 is ``make -j2 signoff``
+from an empty build folder, finished by the grade's and the power recovery
+revision's sign-off after two pending rows were corrected; its figures are
+the base's, and its routed netlists equal release 1.7's in all nine
+databases.
