@@ -187,6 +187,8 @@ given.
           seven RTL builds
    94     whole sign-off, current     3fc5aa2    +0.635    0.000     +0.099    0         0         1,049,168 cells       ``arrival-order.rst``
           testbench, nine databases
+   95     CI, ``.ci/run``, clean      220b0de    ..        ..        ..        ..        ..        ..                    ``arrival-order.rst``
+          clone, 9 minutes
    =====  ==========================  =========  ========  ========  ========  ========  ========  ====================  =======================
 
 Synthesis slack is the synthesis tool's own, with ideal clocks and wires by

@@ -131,5 +131,10 @@ The base's sign-off ended::
    OPEN  gatesim      22 of 24 items passed, 558 s
    SIGNOFF OPEN noc_router (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
 
+Continuous integration (``.ci/run`` on a clean clone at commit 220b0de,
+with an empty ``HOME``, run 95) passed in 9 minutes. Its bench, coverage and
+mutant checks are open in the base, the derivative, the grade and the power
+recovery revision, and pass in the revision and the trial top level.
+
 Not run: a layout from mended RTL, the late changes on it, and any pass of
 the case in a database other than the revision.
